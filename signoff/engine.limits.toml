@@ -1,0 +1,38 @@
+kind = "block"
+kit = "asap7"
+cells = 104000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+
+[power]
+macro_mw = { fakeram_256x64 = 2.2, fakeram7_128x64 = 1.5, fakeregfile_128x64 = 1.5, fakeregfile_64x64 = 1.1, fakeram7_64x28 = 0.6 }
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.853
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = ["ring_clk"]
+modes = ["func", "shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = ["*"]
+uncertainty_ns = [0.008, 0.025]
+
+[[goal]]
+figure = "bench_burst_ops_per_100_cycles"
+min = 50

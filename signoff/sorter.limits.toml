@@ -1,0 +1,68 @@
+kind = "block"
+kit = "asap7"
+cells = 40000
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "M7"
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.853
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = ["ring_clk"]
+modes = ["func", "shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = ["*"]
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.port]]
+name = ["ev*"]
+modes = ["func"]
+input_ns = [0.0, 0.340]
+output_ns = [0.0, 0.340]
+load_ff = 4
+
+[[timing.port]]
+name = ["up*"]
+modes = ["func"]
+input_ns = [0.0, 0.430]
+output_ns = [0.0, 0.430]
+load_ff = 12
+
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[goal]]
+figure = "bench_lane_accept_pct"
+min = 100
+
+[[goal]]
+figure = "bench_burst_ops_per_100_cycles"
+min = 50
+
+[[goal]]
+figure = "bench_latency_cycles"
+max = 15
+
+[[goal]]
+figure = "bench_latency_spread_cycles"
+max = 0
