@@ -1,0 +1,51 @@
+// Single-port SRAM wrapper that selects the kit macro for its size.
+module sram_sp #(
+  parameter int WORDS = 256,
+  parameter int BITS = 64
+) (
+  input  logic clk,
+  input  logic read,
+  input  logic write,
+  input  logic [$clog2(WORDS)-1:0] address,
+  input  logic [BITS-1:0] write_data,
+  output logic [BITS-1:0] read_data
+);
+
+  logic enable;
+
+  assign enable = read | write;
+
+  // The macro has one port, so a read and a write in one cycle is a schedule fault.
+  read_write_exclusive: assert property (@(posedge clk) !(read === 1'b1 && write === 1'b1));
+
+  // MACRO
+  if (WORDS == 64 && BITS == 28) begin : g_64x28
+    fakeram7_64x28 u_macro (
+      .clk(clk),
+      .ce_in(enable),
+      .we_in(write),
+      .addr_in(address),
+      .wd_in(write_data),
+      .rd_out(read_data)
+    );
+  end else if (WORDS == 128 && BITS == 64) begin : g_128x64
+    fakeram7_128x64 u_macro (
+      .clk(clk),
+      .ce_in(enable),
+      .we_in(write),
+      .addr_in(address),
+      .wd_in(write_data),
+      .rd_out(read_data)
+    );
+  end else if (WORDS == 256 && BITS == 64) begin : g_256x64
+    fakeram_256x64 u_macro (
+      .clk(clk),
+      .ce_in(enable),
+      .we_in(write),
+      .addr_in(address),
+      .wd_in(write_data),
+      .rd_out(read_data)
+    );
+  end
+
+endmodule
