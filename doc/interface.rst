@@ -160,11 +160,11 @@ outcomes:
      - instrument 96 or above, or slot 63
      - rejected at the west dispatch, counted in the lane's register
    * - add
-     - slot present in the book
-     - rejected, counted as a duplicate add
-   * - add
      - book holds 63 levels
      - rejected, counted as a full book
+   * - add
+     - slot present in a book of fewer than 63 levels
+     - rejected, counted as a duplicate add
    * - add
      - otherwise
      - the level is added to the book
@@ -230,14 +230,22 @@ cycle with ``ring_in_valid`` low.
      - status: bit 0 done, bit 1 busy, others zero; sent as zero
 
 Only the addressed node changes a frame, and only bytes 1 to 3. A frame to node 7 comes back with
-status zero.
+status zero. The engines are identical and find their node by ring position: the top node adds 6
+to the node field of every command byte that it passes, and each engine answers a frame whose node
+field reads 7 at its input and subtracts 1 from the field of every command byte that it passes.
+The field therefore leaves the ring as it entered. An engine tested alone is addressed as node 7.
 
 - Read. When the node's read buffer holds the data of this register from a completed request, the
   node puts the data into bytes 1 and 2, sets done and frees the buffer. Otherwise, when no request
   is in progress and the core side is out of reset and initialised, it starts a read request for
   the register and sets busy. Otherwise it sets busy. The controller repeats the frame until done.
 - Write. When no request is in progress and the core side is out of reset and initialised, the
-  node starts a write request with bytes 1 and 2 and sets done. Otherwise it sets busy.
+  node starts a write request and sets done. Otherwise it sets busy. Every register is a counter
+  that a write clears, so bytes 1 and 2 of a write are not used and pass unchanged.
+
+The read buffer holds the data of one register, and a core reset empties it. A later read of that register returns the data of
+its last completed request. A counter clear and an event in the same cycle leave the counter at
+zero.
 
 A request crosses into the ``clk`` domain by a four-phase request and acknowledge handshake. Its
 register number and data are held in registers of the ring node that are not reset and do not
@@ -305,4 +313,8 @@ Both resets may be asserted at any time, alone or together, and are released ind
 - While ``rst_n`` is low or the sweep runs, ring reads and writes of any node answer busy.
 - While ``ring_rst_n`` is low, ``ring_out_valid`` is low. Frames in the ring are lost. A request in
   progress completes on the core side or is never seen there. The controller restarts its frames
-  after the reset.
+  after the reset, and its first frame must start at the fourth rising edge of ``ring_clk`` after
+  ``ring_rst_n`` rises or later; an earlier frame gets no answer.
+- Ring accesses turn busy two to three ``ring_clk`` cycles after ``rst_n`` falls, once the core's
+  state has crossed into the ring domain. A core reset during a request can make that access run
+  twice on the core side, which is harmless for counter reads and clears.

@@ -231,7 +231,8 @@ The entry keeps a presence bitmap (64 bits for each instrument) and a level coun
 instrument. It takes the FIFO's events in order, one each cycle at most, and accepts or rejects
 each of them:
 
-- An add is rejected when its slot is present or its book holds 63 levels.
+- An add is rejected when its book holds 63 levels (full), or else when its slot is present
+  (duplicate). A full book holds every slot, so the full check comes first.
 - A delete is rejected when its slot is absent.
 
 Every accepted event enters the heap and succeeds, and the bitmap and count change when it is
