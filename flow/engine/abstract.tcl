@@ -1,0 +1,18 @@
+source flow/lib/common.tcl
+source flow/$block/setup.tcl
+set corner $::env(FLOW_CORNER)
+file mkdir $build/abstract
+
+read_kit $corner
+read_db $build/$abstract_source.odb
+# Without port drivers, which write_timing_model would count into every arc, and with scan_en free
+set ::sdc_view 1
+read_constraints func
+set_layers_and_rc
+estimate_parasitics -placement
+
+# Timing of one corner a session, and the LEF once
+write_timing_model -library_name ${block}_$corner $build/abstract/${block}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $build/abstract/$block.lef
+}

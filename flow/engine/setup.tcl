@@ -1,0 +1,93 @@
+# FLOORPLAN
+# Outline fixed from the first synthesis (run engine-s1: 52,405 cells, 12,032 um2 with the memories):
+# that area over 62% gives 19,406 um2 of core, 171.18 x 113.40 um on the site grid, and a 1.5:1 die.
+set die_width 173.34
+set die_height 115.56
+set core_margin 1.08
+set site asap7sc7p5t
+
+# MACROS
+# Node macros stand in a column on each outer edge, level 5 in the north corner and level 3 nearest the
+# south; the bid column (west) is mirrored so that all pins face inwards. Tables stand on the north edge.
+set column_order {level5 level4 level3_right level3_left}
+set column_gap 0.0
+set table_order {table3 table4 table5}
+set table_offset 22.0
+set table_gap 5.4
+set macro_halo 2.0
+
+# Macros are found by master and by name: side, then role.
+set side_patterns {bid {bid} ask {ask}}
+set role_masters {
+  level3 fakeram7_64x28
+  level4 fakeram7_128x64
+  level5 fakeram_256x64
+  table3 fakeregfile_64x64
+  table4 fakeregfile_128x64
+  table5 fakeregfile_128x64
+}
+set role_patterns {
+  level3_left {left}
+  level3_right {right}
+  table4 {table4|level4}
+  table5 {table5|level5}
+}
+
+# PINS
+# All signal pins on the south edge on M5, grouped by interface from west to east (shares of the width).
+set pin_layer M5
+set pin_groups {
+  {0.10 0.24} {scan_en test_mode scan_in[*]}
+  {0.26 0.47} {in_event0[*] in_event1[*] credit[*]}
+  {0.48 0.52} {clk rst_n ring_clk ring_rst_n}
+  {0.53 0.74} {up_valid up_data[*] up_ready init_done}
+  {0.76 0.86} {ring_in_valid ring_in_data[*] ring_out_valid ring_out_data[*]}
+  {0.87 0.95} {scan_out[*]}
+}
+
+# ROUTING
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# GRID
+# Followpin rails on M1 and M2, straps on M5 and M6, pins on the M6 straps; memories join on M4 to M5.
+set grid_pins M6
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+
+# TAPS
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# SCAN
+set scan_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set core_chains {0 1 2 3 4 5 6 7 8 9}
+set ring_chain 10
+
+# PLACEMENT
+set placement_density 0.70
+
+# SPARES
+# An island beside each macro level stage and two beside the flop levels, with no flops.
+set spare_cells {
+  NAND2x1_ASAP7_75t_L 4
+  NOR2x1_ASAP7_75t_L 4
+  AOI21x1_ASAP7_75t_L 3
+  OAI21x1_ASAP7_75t_L 3
+  AOI22x1_ASAP7_75t_L 2
+  OAI22x1_ASAP7_75t_L 2
+  XNOR2x1_ASAP7_75t_L 3
+  INVx2_ASAP7_75t_L 4
+}
+set spare_tie TIELOx1_ASAP7_75t_L
+
+# ABSTRACT
+# The top starts from the placed engine until the engine is routed.
+set abstract_source 3_place
+
+# CLOCK TREE
+# Clock wires are estimated on M5, which the tree's trunks use; the tree is built of strong buffers.
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set hold_margin 10

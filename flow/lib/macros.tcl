@@ -1,0 +1,52 @@
+# A dict role -> instance for one side, from the setup's masters and name patterns.
+proc find_side_macros {side} {
+  set side_pattern [dict get $::side_patterns $side]
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {![regexp -nocase $side_pattern $name]} continue
+    set master [[$inst getMaster] getName]
+    set roles [dict keys [dict filter $::role_masters value $master]]
+    if {[llength $roles] > 1} {
+      set matched {}
+      foreach role $roles {
+        if {[regexp -nocase [dict get $::role_patterns $role] $name]} {
+          lappend matched $role
+        }
+      }
+      set roles $matched
+    }
+    if {[llength $roles] != 1} {
+      error "macros: $name ($master) matches roles {$roles}"
+    }
+    dict lappend found [lindex $roles 0] $inst
+  }
+  # Level 3 has a left and a right child macro.
+  set pair [lsort -command compare_names [dict get $found level3]]
+  foreach inst $pair {
+    foreach half {level3_left level3_right} {
+      if {[regexp -nocase [dict get $::role_patterns $half] [$inst getName]]} {
+        dict set found $half $inst
+      }
+    }
+  }
+  dict unset found level3
+  foreach role [concat $::column_order $::table_order] {
+    if {![dict exists $found $role] || [llength [dict get $found $role]] != 1} {
+      error "macros: side $side has no single $role"
+    }
+  }
+  return $found
+}
+
+proc compare_names {a b} {
+  string compare [$a getName] [$b getName]
+}
+
+# Width and height in um of an instance's master
+proc master_size {inst} {
+  set master [$inst getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}

@@ -1,0 +1,55 @@
+# FLOORPLAN
+# Two rows of three engines with 11.88 um channels, a west column for the lanes and the dispatch and an
+# east column for the final merge; 2.4:1 over the engines' 173.34 x 115.56 um.
+set die_width 588.384
+set die_height 245.16
+set core_margin 1.08
+set site asap7sc7p5t
+set hard_blocks {engine}
+set west_column 21.06
+set channel 11.88
+set engine_pattern {u_engine(\d+)}
+set engine_columns 3
+set block_halo 1.08
+
+# PINS
+# Event lanes on the west edge, update lanes on the east edge (shares of the height), ring, scan,
+# clocks and resets on the south edge under the west and east columns (shares of the width).
+set pin_groups {
+  left {0.52 0.70} {ev0_valid ev0_ready ev0_data[*]}
+  left {0.30 0.48} {ev1_valid ev1_ready ev1_data[*]}
+  right {0.52 0.70} {up0_valid up0_ready up0_data[*]}
+  right {0.30 0.48} {up1_valid up1_ready up1_data[*]}
+  bottom {0.002 0.034} {clk rst_n ring_clk ring_rst_n ring_in_valid ring_in_data[*] scan_en test_mode scan_in[*]}
+  bottom {0.966 0.998} {ring_out_valid ring_out_data[*] scan_out[*]}
+}
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5}
+
+# ROUTING
+# Vertical top wiring crosses the engines on M7 only; horizontal wiring stays in the channels.
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# TAPS
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# SCAN
+set scan_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set core_chains {60 61 62 63}
+set engine_chains {0 1 2 3 4 5 6 7 8 9}
+set ring_port scan_in\[64\]
+
+# PLACEMENT
+set placement_density 0.65
+
+# GRID
+# Followpin rails, M5 and M6 straps in the top's own rows, M7 straps across the engines onto their M6
+# pins, M8 and M9 above, fed at bump sites on M9.
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set strap_m7 {width 0.544 spacing 0.448 pitch 10.8 offset 2.0}
+set strap_m8 {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+set strap_m9 {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+set grid_pins M9
