@@ -1,0 +1,164 @@
+// Heap level 0, 1 or 2 held in flops, one clock-gated row of nodes for each instrument.
+module flop_level import sorter_pkg::*; #(
+  parameter side_t SIDE = SIDE_BID,
+  parameter int LEVEL = 0
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  input  heap_op_t op_in,                                     // operation at this level
+  output heap_op_t op_out,                                    // operation register toward the next level
+  input  move_report_t [LEVELS*STAGE_REPORTS-1:0] reports_q,
+  output move_report_t [STAGE_REPORTS-1:0] reports,
+  output logic down_read,                                     // read of the next level's pair
+  output logic [4:0] down_position,
+  input  logic pull_valid_in,                                 // node pulled up into this level's hole
+  input  node_t pull_node_in,
+  output logic pull_valid,                                    // node pulled up into the level above
+  output node_t pull_node,
+  input  logic [LOCAL_BITS-1:0] lookup_instrument,
+  output node_t [(1 << LEVEL)-1:0] lookup_nodes
+);
+
+  localparam int NODES = 1 << LEVEL;
+  localparam logic [5:0] SIZE = subtree_size(LEVEL);
+
+  node_t [NODES-1:0] book [INSTRUMENTS_PER_ENGINE];
+
+  // ROW IN USE
+  // A pull-up into this level and the next operation's visit are never in the same cycle, because
+  // issues are at least two cycles apart.
+  logic stage_write;
+  logic pull_phase;
+  logic [LOCAL_BITS-1:0] row_instrument;
+  node_t [NODES-1:0] row;
+
+  assign stage_write = op_in.valid && op_in.active;
+  assign pull_phase = op_out.valid && op_out.active && op_out.kind == OP_DELETE && op_out.hole;
+  assign row_instrument = pull_phase ? op_out.instrument : op_in.instrument;
+  assign row = book[row_instrument];
+
+  // LEVEL COMPUTE
+  node_t left;
+  node_t right;
+  node_t new_left;
+  node_t new_right;
+  heap_op_t op_next;
+  node_t chosen;
+  logic found;
+
+  level_compute #(.SIDE(SIDE), .LEVEL(LEVEL)) u_compute (
+    .op(op_in),
+    .reports_q(reports_q),
+    .left(left),
+    .right(right),
+    .op_next(op_next),
+    .changed(),
+    .side(),
+    .new_left(new_left),
+    .new_right(new_right),
+    .down_read(down_read),
+    .position(down_position),
+    .chosen(chosen),
+    .pull_valid(pull_valid),
+    .clear_valid(),
+    .set_valid(),
+    .found(found),
+    .reports(reports)
+  );
+
+  assign pull_node = chosen;
+
+  // PAIR SELECT
+  node_t [NODES-1:0] stage_row;
+
+  if (LEVEL == 0) begin : g_root
+    assign left = row[0];
+    assign right = '0;
+    assign stage_row = new_left;
+  end else begin : g_pair
+    logic [LEVEL-1:0] left_index;
+    logic [LEVEL-1:0] right_index;
+
+    assign left_index = LEVEL'({op_in.parent, 1'b0});
+    assign right_index = LEVEL'({op_in.parent, 1'b1});
+    assign left = row[left_index];
+    assign right = row[right_index];
+
+    always_comb begin
+      stage_row = row;
+      stage_row[left_index] = new_left;
+      stage_row[right_index] = new_right;
+    end
+  end
+
+  // PULL-UP MERGE
+  // The hole keeps the free count that this level gave it and takes the fields of the pulled node.
+  node_t [NODES-1:0] row_next;
+
+  always_comb begin
+    row_next = stage_row;
+    if (pull_phase) begin
+      row_next = row;
+      if (pull_valid_in) begin
+        for (int n = 0; n < NODES; n++) begin
+          if (op_out.parent == 5'(n)) begin
+            row_next[n].price = pull_node_in.price;
+            row_next[n].slot = pull_node_in.slot;
+            row_next[n].implied = pull_node_in.implied;
+          end
+        end
+      end
+    end
+  end
+
+  // STORAGE
+  for (genvar i = 0; i < INSTRUMENTS_PER_ENGINE; i++) begin : g_book
+    logic enable;
+    logic book_clk;
+
+    assign enable = !rst_n
+                 || (stage_write && op_in.instrument == LOCAL_BITS'(i))
+                 || (pull_phase && op_out.instrument == LOCAL_BITS'(i));
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(enable),
+      .test_enable(test_mode),
+      .gated_clk(book_clk)
+    );
+
+    node_t [NODES-1:0] row_q;
+
+    always_ff @(posedge book_clk) begin
+      row_q <= row_next;
+      if (!rst_n) begin
+        for (int n = 0; n < NODES; n++) begin
+          row_q[n].free <= SIZE;
+        end
+      end
+    end
+
+    assign book[i] = row_q;
+  end
+
+  assign lookup_nodes = book[lookup_instrument];
+
+  // OPERATION REGISTER
+  always_ff @(posedge clk) begin
+    op_out <= op_next;
+    if (!rst_n) begin
+      op_out.valid <= 1'b0;
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!found || (chosen.slot == op_in.slot && chosen.free != SIZE));
+      assert (!(pull_phase && stage_write));
+      assert (!pull_valid_in || pull_phase);
+    end
+  end
+
+endmodule
