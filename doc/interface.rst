@@ -8,7 +8,9 @@ Ports
 -----
 
 All ports are scalars or packed vectors. Every input reaches a register before any logic that
-depends on another input, and every output leaves a register.
+depends on another input, and every output leaves a register. ``ev*_ready`` and ``up*_valid`` leave
+theirs through an AND gate with a reset synchronizer beside their edge, so they fall as soon as
+``rst_n`` falls.
 
 .. list-table::
    :header-rows: 1

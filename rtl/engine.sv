@@ -66,14 +66,12 @@ module engine import sorter_pkg::*; (
   reset_sync u_core_reset (
     .clk(clk),
     .rst_n_async(rst_n),
-    .test_mode(test_mode),
     .rst_n(core_reset_n)
   );
 
   reset_sync u_ring_reset (
     .clk(ring_clk),
     .rst_n_async(ring_rst_n),
-    .test_mode(test_mode),
     .rst_n(ring_reset_n)
   );
 

@@ -2,12 +2,13 @@
 module reset_sync (
   input  logic clk,
   input  logic rst_n_async,
-  input  logic test_mode,
   output logic rst_n
 );
 
   logic [1:0] release_stages;
 
+  // Scan holds the reset pin high, so the synchronizer needs no test bypass and the raw reset
+  // reaches nothing but these two flops.
   always_ff @(posedge clk or negedge rst_n_async) begin
     if (!rst_n_async) begin
       release_stages <= '0;
@@ -16,7 +17,6 @@ module reset_sync (
     end
   end
 
-  // Scan drives the reset pin straight through, so every flop stays controllable
-  assign rst_n = test_mode ? rst_n_async : release_stages[1];
+  assign rst_n = release_stages[1];
 
 endmodule

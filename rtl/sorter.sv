@@ -34,30 +34,34 @@ module sorter import sorter_pkg::*; (
   localparam int RING_CHAIN = SORTER_CHAINS - 1;
 
   logic core_reset_n;
-  logic port_reset_n;
+  logic west_reset_n;
+  logic east_reset_n;
   logic ring_reset_n;
 
   // RESETS
   reset_sync u_core_reset (
     .clk(clk),
     .rst_n_async(rst_n),
-    .test_mode(test_mode),
     .rst_n(core_reset_n)
   );
 
-  // A synchronizer of its own gates the lane handshakes, so the core's reset tree stays off the
-  // port paths. Its release may come a cycle apart from the core's, while ready and valid are still low.
-  reset_sync u_port_reset (
+  // Synchronizers of their own, one beside each edge, gate the lane handshakes, so the core's reset
+  // tree stays off the port paths and ready and valid fall as soon as rst_n does.
+  reset_sync u_west_reset (
     .clk(clk),
     .rst_n_async(rst_n),
-    .test_mode(test_mode),
-    .rst_n(port_reset_n)
+    .rst_n(west_reset_n)
+  );
+
+  reset_sync u_east_reset (
+    .clk(clk),
+    .rst_n_async(rst_n),
+    .rst_n(east_reset_n)
   );
 
   reset_sync u_ring_reset (
     .clk(ring_clk),
     .rst_n_async(ring_rst_n),
-    .test_mode(test_mode),
     .rst_n(ring_reset_n)
   );
 
@@ -93,8 +97,8 @@ module sorter import sorter_pkg::*; (
   end
 
   // A reset drops ready at once, before the lane registers clear at the next edge
-  assign ev0_ready = lane_ready[0] && port_reset_n;
-  assign ev1_ready = lane_ready[1] && port_reset_n;
+  assign ev0_ready = lane_ready[0] && west_reset_n;
+  assign ev1_ready = lane_ready[1] && west_reset_n;
 
   // DISPATCH
   logic [1:0][EVENT_PAYLOAD_BITS-1:0] dispatch_event;
@@ -354,8 +358,8 @@ module sorter import sorter_pkg::*; (
     );
   end
 
-  assign up0_valid = output_valid[0] && port_reset_n;
-  assign up1_valid = output_valid[1] && port_reset_n;
+  assign up0_valid = output_valid[0] && east_reset_n;
+  assign up1_valid = output_valid[1] && east_reset_n;
   assign up0_data = 64'(output_word[0]);
   assign up1_data = 64'(output_word[1]);
 
