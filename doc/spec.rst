@@ -248,10 +248,17 @@ Lookup
 
 A delete's target position is resolved in the cycle before its issue, from three sources:
 
-1. The flop levels of the book. A node found there is where it stands.
-2. Otherwise, the move reports of the last six cycles (see Move reports). The latest matching
+1. The flop levels of the book. A node found there is where it stands. A hole in a flop level
+   holds slot 63 until its pull-up fills it, and slot 63 is never accepted, so a hole never
+   matches.
+2. Otherwise, the move reports of the last three cycles (see Move reports). The latest matching
    report gives the position.
 3. Otherwise, the valid entry of the position tables.
+
+Three cycles of reports suffice. A table write lands at the latest at the edge that ends the
+second cycle after the cycle that reported the move, and the lookup reads the tables at the edge
+that starts its cycle, where a write of the same edge is not yet seen. A move reported in cycle
+``c`` is therefore in the tables for every lookup in cycle ``c + 4`` or later.
 
 Reports from an operation that is not younger than the youngest older delete of the same slot
 are ignored here and in all later tracking. That delete, the floor, removed an earlier node of

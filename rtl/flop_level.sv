@@ -22,6 +22,7 @@ module flop_level import sorter_pkg::*; #(
 
   localparam int NODES = 1 << LEVEL;
   localparam logic [5:0] SIZE = subtree_size(LEVEL);
+  localparam logic [5:0] HOLE_SLOT = 6'(SLOTS - 1);
 
   node_t [NODES-1:0] book [INSTRUMENTS_PER_ENGINE];
 
@@ -44,6 +45,7 @@ module flop_level import sorter_pkg::*; #(
   node_t new_left;
   node_t new_right;
   heap_op_t op_next;
+  logic side;
   node_t chosen;
   logic found;
 
@@ -54,7 +56,7 @@ module flop_level import sorter_pkg::*; #(
     .right(right),
     .op_next(op_next),
     .changed(),
-    .side(),
+    .side(side),
     .new_left(new_left),
     .new_right(new_right),
     .down_read(down_read),
@@ -70,18 +72,31 @@ module flop_level import sorter_pkg::*; #(
   assign pull_node = chosen;
 
   // PAIR SELECT
+  // A removed node, or one pulled up, leaves slot 63 in its position until the pull-up from below
+  // fills it. No lookup matches that slot, so a flop match is always where its node stands.
+  logic hole_made;
   node_t [NODES-1:0] stage_row;
+
+  assign hole_made = found || pull_valid;
 
   if (LEVEL == 0) begin : g_root
     assign left = row[0];
     assign right = '0;
-    assign stage_row = new_left;
+
+    always_comb begin
+      stage_row = new_left;
+      if (hole_made) begin
+        stage_row[0].slot = HOLE_SLOT;
+      end
+    end
   end else begin : g_pair
     logic [LEVEL-1:0] left_index;
     logic [LEVEL-1:0] right_index;
+    logic [LEVEL-1:0] path_index;
 
     assign left_index = LEVEL'({op_in.parent, 1'b0});
     assign right_index = LEVEL'({op_in.parent, 1'b1});
+    assign path_index = LEVEL'({op_in.parent, side});
     assign left = row[left_index];
     assign right = row[right_index];
 
@@ -89,6 +104,9 @@ module flop_level import sorter_pkg::*; #(
       stage_row = row;
       stage_row[left_index] = new_left;
       stage_row[right_index] = new_right;
+      if (hole_made) begin
+        stage_row[path_index].slot = HOLE_SLOT;
+      end
     end
   end
 
@@ -145,11 +163,84 @@ module flop_level import sorter_pkg::*; #(
   assign lookup_nodes = book[lookup_instrument];
 
   // OPERATION REGISTER
+  // Only what a later level reads is registered. The roots go on from levels 0 and 1 to the
+  // publisher, the parent index has one bit for each level above, and the token's free count is
+  // never read.
+  typedef struct packed {
+    logic valid;
+    logic active;
+    op_t kind;
+    logic [LOCAL_BITS-1:0] instrument;
+    logic [SEQ_BITS-1:0] seq;
+    logic [5:0] slot;
+    logic [14:0] price;
+    logic [5:0] token_slot;
+    logic implied;
+    logic displaced;
+    logic hole;
+    target_t target;
+  } op_register_t;
+
+  op_register_t op_q;
+  logic [4:0] parent_out;
+  node_t old_root_out;
+  node_t new_root_out;
+
   always_ff @(posedge clk) begin
-    op_out <= op_next;
+    op_q <= '{valid: op_next.valid, active: op_next.active, kind: op_next.kind, instrument: op_next.instrument,
+              seq: op_next.seq, slot: op_next.slot, price: op_next.token.price, token_slot: op_next.token.slot,
+              implied: op_next.token.implied, displaced: op_next.displaced, hole: op_next.hole,
+              target: op_next.target};
     if (!rst_n) begin
-      op_out.valid <= 1'b0;
+      op_q.valid <= 1'b0;
     end
+  end
+
+  if (LEVEL == 0) begin : g_no_parent
+    assign parent_out = '0;
+  end else begin : g_parent
+    logic [LEVEL-1:0] parent_q;
+
+    always_ff @(posedge clk) begin
+      parent_q <= op_next.parent[LEVEL-1:0];
+    end
+
+    assign parent_out = 5'(parent_q);
+  end
+
+  if (LEVEL < 2) begin : g_roots
+    node_t old_root_q;
+    node_t new_root_q;
+
+    always_ff @(posedge clk) begin
+      old_root_q <= op_next.old_root;
+      new_root_q <= op_next.new_root;
+    end
+
+    assign old_root_out = old_root_q;
+    assign new_root_out = new_root_q;
+  end else begin : g_no_roots
+    assign old_root_out = '0;
+    assign new_root_out = '0;
+  end
+
+  always_comb begin
+    op_out.valid = op_q.valid;
+    op_out.active = op_q.active;
+    op_out.kind = op_q.kind;
+    op_out.instrument = op_q.instrument;
+    op_out.seq = op_q.seq;
+    op_out.slot = op_q.slot;
+    op_out.token.price = op_q.price;
+    op_out.token.slot = op_q.token_slot;
+    op_out.token.implied = op_q.implied;
+    op_out.token.free = '0;
+    op_out.displaced = op_q.displaced;
+    op_out.hole = op_q.hole;
+    op_out.parent = parent_out;
+    op_out.target = op_q.target;
+    op_out.old_root = old_root_out;
+    op_out.new_root = new_root_out;
   end
 
   // CHECKS

@@ -89,7 +89,6 @@ module heap_entry import sorter_pkg::*; #(
   logic gap_allowed;
   logic update_room;
   logic issue;
-  logic [SEQ_BITS-1:0] seq;
 
   issued_delete_t [FLOOR_ENTRIES:1] issued_deletes;
   logic [LOCAL_BITS-1:0] next_instrument;
@@ -261,14 +260,6 @@ module heap_entry import sorter_pkg::*; #(
   assign update_room = update_free > {1'b0, in_flight};
   assign issue = waiting_valid && gap_allowed && update_room;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      seq <= '0;
-    end else if (issue) begin
-      seq <= seq + 1'b1;
-    end
-  end
-
   // FLOOR
   // The floor is found one cycle ahead for the event that waits in the next cycle. Entry c holds the
   // delete that was at level 0 c cycles ago, so the entries reach back 16 cycles from the issue.
@@ -323,6 +314,7 @@ module heap_entry import sorter_pkg::*; #(
   assign lookup_instrument = waiting.instrument;
 
   // An empty position keeps the slot of its last node, so a match also needs an occupied position.
+  // A hole holds slot 63 until the pull-up fills it, so it never matches.
   always_comb begin
     flop_found = 1'b0;
     flop_position = '0;
@@ -389,11 +381,16 @@ module heap_entry import sorter_pkg::*; #(
 
   // ISSUE
   // Only the fields that vary are registered. Level 0 fills in the roots.
+  // The issued operation's seq is the counter itself, so the first operation after a reset gets 0.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issued_valid <= 1'b0;
+      issued.seq <= '1;
     end else begin
       issued_valid <= issue;
+      if (issue) begin
+        issued.seq <= issued.seq + 1'b1;
+      end
     end
   end
 
@@ -401,7 +398,6 @@ module heap_entry import sorter_pkg::*; #(
     if (issue) begin
       issued.kind <= waiting.op;
       issued.instrument <= waiting.instrument;
-      issued.seq <= seq;
       issued.slot <= waiting.slot;
       issued.price <= waiting.price;
       issued.implied <= waiting.implied;

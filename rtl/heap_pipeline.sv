@@ -58,12 +58,23 @@ module heap_pipeline import sorter_pkg::*; #(
   );
 
   // REPORT REGISTER
+  stored_reports_t [LEVELS-1:0] reports_stored;
+
   always_ff @(posedge clk) begin
-    reports_q <= reports;
+    for (int level = 0; level < LEVELS; level++) begin
+      reports_stored[level] <= store_reports(reports[level * STAGE_REPORTS +: STAGE_REPORTS]);
+    end
     if (!rst_n) begin
-      for (int r = 0; r < LEVELS * STAGE_REPORTS; r++) begin
-        reports_q[r].valid <= 1'b0;
+      for (int level = 0; level < LEVELS; level++) begin
+        reports_stored[level].moved_valid <= 1'b0;
+        reports_stored[level].displaced_valid <= 1'b0;
       end
+    end
+  end
+
+  always_comb begin
+    for (int level = 0; level < LEVELS; level++) begin
+      reports_q[level * STAGE_REPORTS +: STAGE_REPORTS] = load_reports(level, reports_stored[level]);
     end
   end
 

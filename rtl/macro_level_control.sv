@@ -185,11 +185,57 @@ module macro_level_control import sorter_pkg::*; #(
   end
 
   // OPERATION REGISTER
-  always_ff @(posedge clk) begin
-    op_out <= op_next;
-    if (!rst_n) begin
-      op_out.valid <= 1'b0;
+  // Only what a later level reads is registered: the parent index has one bit for each level above,
+  // and the token's free count is never read. Nothing reads an operation after the last level.
+  typedef struct packed {
+    logic valid;
+    logic active;
+    op_t kind;
+    logic [LOCAL_BITS-1:0] instrument;
+    logic [SEQ_BITS-1:0] seq;
+    logic [5:0] slot;
+    logic [14:0] price;
+    logic [5:0] token_slot;
+    logic implied;
+    logic displaced;
+    logic hole;
+    logic [LEVEL-1:0] parent;
+    target_t target;
+  } op_register_t;
+
+  if (LEVEL < LEVELS - 1) begin : g_op_register
+    op_register_t op_q;
+
+    always_ff @(posedge clk) begin
+      op_q <= '{valid: op_next.valid, active: op_next.active, kind: op_next.kind, instrument: op_next.instrument,
+                seq: op_next.seq, slot: op_next.slot, price: op_next.token.price, token_slot: op_next.token.slot,
+                implied: op_next.token.implied, displaced: op_next.displaced, hole: op_next.hole,
+                parent: op_next.parent[LEVEL-1:0], target: op_next.target};
+      if (!rst_n) begin
+        op_q.valid <= 1'b0;
+      end
     end
+
+    always_comb begin
+      op_out.valid = op_q.valid;
+      op_out.active = op_q.active;
+      op_out.kind = op_q.kind;
+      op_out.instrument = op_q.instrument;
+      op_out.seq = op_q.seq;
+      op_out.slot = op_q.slot;
+      op_out.token.price = op_q.price;
+      op_out.token.slot = op_q.token_slot;
+      op_out.token.implied = op_q.implied;
+      op_out.token.free = '0;
+      op_out.displaced = op_q.displaced;
+      op_out.hole = op_q.hole;
+      op_out.parent = 5'(op_q.parent);
+      op_out.target = op_q.target;
+      op_out.old_root = '0;
+      op_out.new_root = '0;
+    end
+  end else begin : g_last
+    assign op_out = '0;
   end
 
   // CHECKS

@@ -15,7 +15,6 @@ module move_history import sorter_pkg::*; (
 );
 
   localparam int REPORTS = LEVELS * STAGE_REPORTS;
-  localparam int CYCLES = 6;                          // reports_q and five older copies
 
   // A report from an operation that is not younger than the floor concerns an earlier node of the slot.
   function automatic logic report_matches(
@@ -35,28 +34,35 @@ module move_history import sorter_pkg::*; (
   endfunction
 
   // HISTORY
-  // The older copies are compared one cycle ahead, with the operation that looks up next, so only
-  // their match bits and positions are kept. The history needs no reset, because the sweep after a
-  // reset outlasts it.
-  move_report_t [CYCLES-3:0][REPORTS-1:0] history;    // 1 to 4 cycles old
-  position_t [REPORTS-1:0] oldest_positions;          // 5 cycles old
-  logic [CYCLES-1:1][REPORTS-1:0] matched;            // window entry c matches this cycle's operation
+  // A report is in the tables for every lookup from the fourth cycle after it on, so reports_q and two
+  // older copies cover the rest. The older copies are compared one cycle ahead, with the operation that
+  // looks up next, so the oldest keeps only its match bits and positions. The history needs no reset,
+  // because the sweep after a reset outlasts it.
+  stored_reports_t [LEVELS-1:0] previous;                   // 1 cycle old
+  move_report_t [REPORTS-1:0] previous_reports;
+  position_t [LEVELS-1:0] oldest_moved_positions;           // 2 cycles old
+  logic [LEVELS-1:0][3:0] oldest_displaced_pairs;
+  logic [2:1][REPORTS-1:0] matched;                         // copy c matches this cycle's operation
+
+  always_comb begin
+    for (int level = 0; level < LEVELS; level++) begin
+      previous_reports[level * STAGE_REPORTS +: STAGE_REPORTS] = load_reports(level, previous[level]);
+    end
+  end
 
   always_ff @(posedge clk) begin
-    history[0] <= reports_q;
-    for (int cycle = 1; cycle < CYCLES - 2; cycle++) begin
-      history[cycle] <= history[cycle - 1];
+    for (int level = 0; level < LEVELS; level++) begin
+      previous[level] <= store_reports(reports_q[level * STAGE_REPORTS +: STAGE_REPORTS]);
+      oldest_moved_positions[level] <= previous[level].moved_position;
+      oldest_displaced_pairs[level] <= previous[level].displaced_pair;
     end
     for (int report = 0; report < REPORTS; report++) begin
-      oldest_positions[report] <= history[CYCLES - 3][report].position;
       matched[1][report] <= report_matches(reports_q[report].valid, reports_q[report].seq,
                                            reports_q[report].instrument, reports_q[report].slot,
                                            next_instrument, next_slot, next_floor_valid, next_floor_seq);
-      for (int cycle = 2; cycle < CYCLES; cycle++) begin
-        matched[cycle][report] <= report_matches(history[cycle - 2][report].valid, history[cycle - 2][report].seq,
-                                                 history[cycle - 2][report].instrument, history[cycle - 2][report].slot,
-                                                 next_instrument, next_slot, next_floor_valid, next_floor_seq);
-      end
+      matched[2][report] <= report_matches(previous_reports[report].valid, previous_reports[report].seq,
+                                           previous_reports[report].instrument, previous_reports[report].slot,
+                                           next_instrument, next_slot, next_floor_valid, next_floor_seq);
     end
   end
 
@@ -65,17 +71,19 @@ module move_history import sorter_pkg::*; (
     found = 1'b0;
     position = '0;
     for (int report = REPORTS - 1; report >= 0; report--) begin
-      if (matched[CYCLES - 1][report]) begin
+      if (matched[2][report]) begin
         found = 1'b1;
-        position = oldest_positions[report];
+        if (report % STAGE_REPORTS == 0) begin
+          position = oldest_moved_positions[report / STAGE_REPORTS];
+        end else begin
+          position = displaced_position(report / STAGE_REPORTS, oldest_displaced_pairs[report / STAGE_REPORTS]);
+        end
       end
     end
-    for (int cycle = CYCLES - 2; cycle >= 1; cycle--) begin
-      for (int report = REPORTS - 1; report >= 0; report--) begin
-        if (matched[cycle][report]) begin
-          found = 1'b1;
-          position = history[cycle - 1][report].position;
-        end
+    for (int report = REPORTS - 1; report >= 0; report--) begin
+      if (matched[1][report]) begin
+        found = 1'b1;
+        position = previous_reports[report].position;
       end
     end
     for (int report = REPORTS - 1; report >= 0; report--) begin

@@ -82,6 +82,21 @@ package sorter_pkg;
     position_t position;
   } move_report_t;
 
+  // A level stage's two reports as they are stored. Both carry the operation's seq and instrument,
+  // and a displaced node always goes to the next level at an even index.
+  typedef struct packed {
+    logic [SEQ_BITS-1:0] seq;
+    logic [LOCAL_BITS-1:0] instrument;
+    logic moved_valid;                             // report 0
+    logic [5:0] moved_slot;
+    position_t moved_position;
+    logic displaced_valid;                         // report 1
+    logic [5:0] displaced_slot;
+    logic [3:0] displaced_pair;                    // index at the next level, halved
+  } stored_reports_t;
+
+  typedef move_report_t [STAGE_REPORTS-1:0] stage_reports_t;
+
   // Where a delete's target stands, and the youngest older delete of the same slot
   typedef struct packed {
     position_t position;
@@ -126,6 +141,37 @@ package sorter_pkg;
     if (report.valid && report.instrument == instrument && report.slot == slot && above_floor) begin
       track_target.position = report.position;
     end
+  endfunction
+
+  // Where a node displaced at this level goes
+  function automatic position_t displaced_position(input int level, input logic [3:0] pair);
+    displaced_position.level = 3'(level + 1);
+    displaced_position.index = {pair, 1'b0};
+  endfunction
+
+  function automatic stored_reports_t store_reports(input stage_reports_t reports);
+    store_reports.seq = reports[0].seq;
+    store_reports.instrument = reports[0].instrument;
+    store_reports.moved_valid = reports[0].valid;
+    store_reports.moved_slot = reports[0].slot;
+    store_reports.moved_position = reports[0].position;
+    store_reports.displaced_valid = reports[1].valid;
+    store_reports.displaced_slot = reports[1].slot;
+    store_reports.displaced_pair = reports[1].position.index[4:1];
+  endfunction
+
+  // The position of an invalid report is left as stored.
+  function automatic stage_reports_t load_reports(input int level, input stored_reports_t stored);
+    for (int r = 0; r < STAGE_REPORTS; r++) begin
+      load_reports[r].seq = stored.seq;
+      load_reports[r].instrument = stored.instrument;
+    end
+    load_reports[0].valid = stored.moved_valid;
+    load_reports[0].slot = stored.moved_slot;
+    load_reports[0].position = stored.moved_position;
+    load_reports[1].valid = stored.displaced_valid;
+    load_reports[1].slot = stored.displaced_slot;
+    load_reports[1].position = displaced_position(level, stored.displaced_pair);
   endfunction
 
   // Number of positions in the subtree of a position at this level, itself included
