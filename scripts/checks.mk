@@ -1,0 +1,168 @@
+# PROJECT CHECKS
+# Each check takes the latest layout of each level, and fails when it can't run.
+include tools/checks.mk
+
+CHECKS := build/checks
+CHECK_LAYOUT_TOOL ?= openroad
+CHECK_LAYOUT = $(CHECK_LAYOUT_TOOL) -no_init -no_splash -threads $(CHECK_THREADS) -exit
+CHECK_SIGNOFF ?= build/signoff
+CHECK_ENGINE_DEF ?= $(lastword $(sort $(wildcard build/engine/[0-9]_*.def)))
+CHECK_SORTER_DEF ?= $(lastword $(sort $(wildcard build/sorter/[0-9]_*.def)))
+CHECK_CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
+CHECK_MACRO_MODELS = $(wildcard rtl/macros/*.sv)
+CHECK_SORTER_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/sorter.json"))["files"]))')
+ENGINE_SCAN_CHAINS := 11
+SORTER_SCAN_CHAINS := 65
+FLAT_MODES := func shift
+FLAT_CORNERS := SS TT FF
+
+# Every check runs, whatever the others give; the bad inputs come last, as they use the flat timing
+# inputs and the engine's table.
+CHECK_TARGETS := check-scan check-fourstate check-flat-timing check-targets check-bad-cases
+.PHONY: checks $(CHECK_TARGETS)
+checks:
+	failed=0; \
+	for target in $(CHECK_TARGETS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || { failed=1; echo "$$target failed"; }; \
+	done; \
+	exit $$failed
+
+# The kit's cell models come in the RVT flavour only. LVT and SLVT cells have the same function, so
+# the simulation copy of a netlist names each cell's RVT twin.
+define rvt_copy
+	sed -e 's/_ASAP7_75t_S\?L\b/_ASAP7_75t_R/g' $(1) > $(2)
+endef
+
+define need_layouts
+	test -n "$(CHECK_ENGINE_DEF)" -a -n "$(CHECK_SORTER_DEF)" \
+	  || { echo "FAIL $@: no layout of each level under build/engine and build/sorter"; exit 1; }
+endef
+
+# SCAN SHIFT
+# The layout's chains are traced first (lengths and inverting cells), then a pattern is shifted
+# through every chain of the engine and of the sorter with its six engines.
+check-scan:
+	$(need_layouts)
+	mkdir -p $(CHECKS)/scan
+	CHECK_BLOCK=engine CHECK_DEF=$(CHECK_ENGINE_DEF) CHECK_OUT=$(CHECKS)/scan/engine \
+	  $(CHECK_LAYOUT) scripts/scan_chains.tcl > $(CHECKS)/scan/engine_trace.log 2>&1 \
+	  || { grep "^scan" $(CHECKS)/scan/engine_trace.log; tail -3 $(CHECKS)/scan/engine_trace.log; exit 1; }
+	CHECK_BLOCK=sorter CHECK_DEF=$(CHECK_SORTER_DEF) CHECK_OUT=$(CHECKS)/scan/sorter \
+	  CHECK_BLOCK_CHAINS=$(CHECKS)/scan/engine/chains.txt \
+	  $(CHECK_LAYOUT) scripts/scan_chains.tcl > $(CHECKS)/scan/sorter_trace.log 2>&1 \
+	  || { grep "^scan" $(CHECKS)/scan/sorter_trace.log; tail -3 $(CHECKS)/scan/sorter_trace.log; exit 1; }
+	$(call rvt_copy,$(CHECKS)/scan/engine/engine.v,$(CHECKS)/scan/engine_sim.v)
+	$(call rvt_copy,$(CHECKS)/scan/sorter/sorter.v,$(CHECKS)/scan/sorter_sim.v)
+	echo "scan shift on $(CHECK_ENGINE_DEF) and $(CHECK_SORTER_DEF)"
+	failed=0; \
+	$(call check_simulate,scan_shift_tb,$(CHECK_CELL_MODELS) $(CHECK_MACRO_MODELS) $(CHECKS)/scan/engine_sim.v tests/scan/scan_shift_tb.sv,SCAN_TOP=engine SCAN_CHAINS=$(ENGINE_SCAN_CHAINS),+chains=$(CHECKS)/scan/engine/chains.txt,$(CHECKS)/scan/engine_shift.log) || failed=1; \
+	$(call check_simulate,scan_shift_tb,$(CHECK_CELL_MODELS) $(CHECK_MACRO_MODELS) $(CHECKS)/scan/engine_sim.v $(CHECKS)/scan/sorter_sim.v tests/scan/scan_shift_tb.sv,SCAN_TOP=sorter SCAN_CHAINS=$(SORTER_SCAN_CHAINS),+chains=$(CHECKS)/scan/sorter/chains.txt,$(CHECKS)/scan/sorter_shift.log) || failed=1; \
+	for level in engine sorter; do \
+	  grep -h "^FAIL" $(CHECKS)/scan/$${level}_shift.log | sed "s/^/$$level: /" || true; \
+	  grep -h "^scan shift:" $(CHECKS)/scan/$${level}_shift.log | sed "s/^/$$level: /" || { echo "$$level: no result"; failed=1; }; \
+	done; \
+	exit $$failed
+
+# FOUR-STATE RESET RUN
+# The sorter's RTL and its synthesized netlists, from unknown state. The clock gate wrapper needs the
+# kit's cell model in RTL too.
+check-fourstate:
+	mkdir -p $(CHECKS)/fourstate
+	test -f build/engine/synth.v -a -f build/sorter/synth.v || { echo "FAIL $@: no synthesized netlist of each level"; exit 1; }
+	$(call rvt_copy,build/engine/synth.v,$(CHECKS)/fourstate/engine_synth.v)
+	$(call rvt_copy,build/sorter/synth.v,$(CHECKS)/fourstate/sorter_synth.v)
+	failed=0; \
+	$(call check_simulate,fourstate_tb,$(CHECK_CELL_MODELS) $(CHECK_SORTER_RTL) $(CHECK_MACRO_MODELS) tests/fourstate/fourstate_tb.sv,,,$(CHECKS)/fourstate/rtl.log) || failed=1; \
+	$(call check_simulate,fourstate_tb,$(CHECK_CELL_MODELS) $(CHECK_MACRO_MODELS) $(CHECKS)/fourstate/engine_synth.v $(CHECKS)/fourstate/sorter_synth.v tests/fourstate/fourstate_tb.sv,,,$(CHECKS)/fourstate/synth.log) || failed=1; \
+	for run in rtl synth; do \
+	  grep -h "^four-state:" $(CHECKS)/fourstate/$$run.log | sed "s/^/$$run: /" || { echo "$$run: no result"; tail -5 $(CHECKS)/fourstate/$$run.log; failed=1; }; \
+	done; \
+	exit $$failed
+
+# FLAT TIMING
+# Each level's netlist and extracted parasitics from sign-off once both levels have been through it,
+# else from the flow's final layouts. Before the flow routes, the latest layouts with parasitics
+# estimated after placement stand in.
+CHECK_FINAL := $(foreach level,engine sorter,build/$(level)/6_final.v build/$(level)/6_final.spef)
+
+check-flat-timing:
+	$(need_layouts)
+	mkdir -p $(CHECKS)/flat
+	if ls $(CHECK_SIGNOFF)/engine/parasitics/*.spef $(CHECK_SIGNOFF)/sorter/parasitics/*.spef > /dev/null 2>&1; then \
+	  echo "flat timing: sign-off's netlists and extracted parasitics" > $(CHECKS)/flat/source.txt; \
+	elif ls $(CHECK_FINAL) > /dev/null 2>&1; then \
+	  echo "flat timing: final netlists and extracted parasitics of the flow, $(CHECK_FINAL)" > $(CHECKS)/flat/source.txt; \
+	else \
+	  echo "flat timing: $(CHECK_ENGINE_DEF) and $(CHECK_SORTER_DEF), parasitics estimated after placement" > $(CHECKS)/flat/source.txt; \
+	  for level in engine sorter; do \
+	    def=$$([ $$level = engine ] && echo $(CHECK_ENGINE_DEF) || echo $(CHECK_SORTER_DEF)); \
+	    CHECK_BLOCK=$$level CHECK_DEF=$$def CHECK_OUT=$(CHECKS)/flat/$$level \
+	      $(CHECK_LAYOUT) scripts/placed_parasitics.tcl > $(CHECKS)/flat/$${level}_parasitics.log 2>&1 \
+	      || { tail -3 $(CHECKS)/flat/$${level}_parasitics.log; exit 1; }; \
+	  done; \
+	fi
+	cat $(CHECKS)/flat/source.txt
+	failed=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    case $$(cat $(CHECKS)/flat/source.txt) in \
+	      *sign-off*) \
+	        engine="$(CHECK_SIGNOFF)/engine/layout/final.v $(CHECK_SIGNOFF)/engine/parasitics/$$corner.spef"; \
+	        sorter="$(CHECK_SIGNOFF)/sorter/layout/final.v $(CHECK_SIGNOFF)/sorter/parasitics/$$corner.spef";; \
+	      *final*) \
+	        engine="build/engine/6_final.v build/engine/6_final.spef"; \
+	        sorter="build/sorter/6_final.v build/sorter/6_final.spef";; \
+	      *) \
+	        engine="$(CHECKS)/flat/engine/engine.v $(CHECKS)/flat/engine/placed.spef"; \
+	        sorter="$(CHECKS)/flat/sorter/sorter.v $(CHECKS)/flat/sorter/placed.spef";; \
+	    esac; \
+	    printf '%s\n' "$$engine" "$$sorter" > $(CHECKS)/flat/inputs_$$corner.txt; \
+	    $(call check_timing,scripts/flat_timing.tcl,$(CHECKS)/flat/$${mode}_$$corner.log,FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_ENGINE="$$engine" FLAT_SORTER="$$sorter" FLAT_OUT=$(CHECKS)/flat/$${mode}_$$corner) || failed=1; \
+	    grep -h "^PASS\|^FAIL" $(CHECKS)/flat/$${mode}_$$corner.log || { echo "FAIL $$mode $$corner: no result"; tail -3 $(CHECKS)/flat/$${mode}_$$corner.log; failed=1; }; \
+	  done; \
+	done; \
+	exit $$failed
+
+# TARGETS
+# Parasitics for the clock figures come from sign-off's extraction when it is newer than the layout.
+check-targets:
+	$(need_layouts)
+	mkdir -p $(CHECKS)/targets
+	area=$$(awk '$$1 == "area" {print $$2}' build/engine/synth/results.txt); \
+	test -n "$$area" || { echo "FAIL $@: no synthesized area in build/engine/synth/results.txt"; exit 1; }; \
+	spef=$(CHECK_SIGNOFF)/engine/parasitics/SS.spef; [ $$spef -nt $(CHECK_ENGINE_DEF) ] || spef=; \
+	CHECK_BLOCK=engine CHECK_DEF=$(CHECK_ENGINE_DEF) CHECK_SPEF=$$spef CHECK_SYNTH_AREA=$$area CHECK_OUT=$(CHECKS)/targets \
+	  $(CHECK_LAYOUT) scripts/check_targets.tcl > $(CHECKS)/targets/engine.log 2>&1 || failed=1; \
+	spef=$(CHECK_SIGNOFF)/sorter/parasitics/SS.spef; [ $$spef -nt $(CHECK_SORTER_DEF) ] || spef=; \
+	CHECK_BLOCK=sorter CHECK_DEF=$(CHECK_SORTER_DEF) CHECK_SPEF=$$spef CHECK_ENGINE_TABLE=$(CHECKS)/targets/engine.txt CHECK_OUT=$(CHECKS)/targets \
+	  $(CHECK_LAYOUT) scripts/check_targets.tcl > $(CHECKS)/targets/sorter.log 2>&1 || failed=1; \
+	for level in engine sorter; do \
+	  echo "$$level: $$(sed -n 's/.*Reading DEF file: //p' $(CHECKS)/targets/$$level.log | head -1)"; \
+	  cat $(CHECKS)/targets/$$level.txt 2>/dev/null || { echo "FAIL $$level: no table"; tail -3 $(CHECKS)/targets/$$level.log; failed=1; }; \
+	done; \
+	exit $${failed:-0}
+
+# BAD INPUTS
+# Each check must fail on its bad input in tests/cases, for the reason that the input carries.
+check-bad-cases:
+	$(need_layouts)
+	mkdir -p $(CHECKS)/bad/fourstate
+	CHECK_BLOCK=engine CHECK_DEF=$(CHECK_ENGINE_DEF) CHECK_OUT=$(CHECKS)/bad/scan CHECK_EDIT=tests/cases/scan_enable_tied_off.tcl \
+	  $(CHECK_LAYOUT) scripts/scan_chains.tcl > $(CHECKS)/bad/scan_trace.log 2>&1
+	$(call rvt_copy,$(CHECKS)/bad/scan/engine.v,$(CHECKS)/bad/scan/engine_sim.v)
+	! $(call check_simulate,scan_shift_tb,$(CHECK_CELL_MODELS) $(CHECK_MACRO_MODELS) $(CHECKS)/bad/scan/engine_sim.v tests/scan/scan_shift_tb.sv,SCAN_TOP=engine SCAN_CHAINS=$(ENGINE_SCAN_CHAINS),+chains=$(CHECKS)/bad/scan/chains.txt,$(CHECKS)/bad/scan_shift.log)
+	grep -E "^FAIL chain [0-9]+: .* [1-9][0-9]* of [0-9]+ pattern bits wrong" $(CHECKS)/bad/scan_shift.log
+	rm -rf $(CHECKS)/bad/fourstate/rtl
+	cp -r rtl $(CHECKS)/bad/fourstate/rtl
+	patch -s -p1 -d $(CHECKS)/bad/fourstate < tests/cases/fourstate_no_node_sweep.patch
+	! $(call check_simulate,fourstate_tb,$(CHECK_CELL_MODELS) $(addprefix $(CHECKS)/bad/fourstate/,$(CHECK_SORTER_RTL)) $(CHECK_MACRO_MODELS) tests/fourstate/fourstate_tb.sv,,,$(CHECKS)/bad/fourstate.log)
+	grep "updates differ from the events\|control outputs unknown" $(CHECKS)/bad/fourstate.log
+	test -f $(CHECKS)/flat/inputs_SS.txt -a -f $(CHECKS)/targets/engine.txt \
+	  || { echo "FAIL $@: run check-flat-timing and check-targets first"; exit 1; }
+	! $(call check_timing,scripts/flat_timing.tcl,$(CHECKS)/bad/flat_timing.log,FLAT_MODE=func FLAT_CORNER=SS FLAT_SDC=tests/cases/flat_timing_uncertainty.sdc FLAT_ENGINE="$$(sed -n 1p $(CHECKS)/flat/inputs_SS.txt)" FLAT_SORTER="$$(sed -n 2p $(CHECKS)/flat/inputs_SS.txt)" FLAT_OUT=$(CHECKS)/bad/flat_timing)
+	grep "^FAIL func   SS" $(CHECKS)/bad/flat_timing.log
+	! CHECK_BLOCK=sorter CHECK_DEF=$(CHECK_SORTER_DEF) CHECK_EDIT=tests/cases/targets_wide_channel.tcl \
+	  CHECK_ENGINE_TABLE=$(CHECKS)/targets/engine.txt CHECK_OUT=$(CHECKS)/bad/targets \
+	  $(CHECK_LAYOUT) scripts/check_targets.tcl > $(CHECKS)/bad/targets.log 2>&1
+	grep "^FAIL    channel_width" $(CHECKS)/bad/targets.log
+	echo "check-bad-cases: each check failed on its bad input"
