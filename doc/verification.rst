@@ -18,7 +18,8 @@ follows the heap rules of the specification (sections Add, Delete and Order) ste
 - a delete increments the free counts on the path, then pulls up the better child, the left one on
   a tie, and never an empty child;
 - events are accepted or rejected as the interface specification's table (Outcome of an event)
-  says, and each rejection is counted in the model's copy of the ring counters;
+  says, an add to a book of 63 levels as full before its slot is looked up, and each rejection is
+  counted in the model's copy of the ring counters;
 - an update is produced whenever the root's empty flag, price, slot or implied flag changes.
 
 The tie rule is the single line ``localparam bit OUTRIGHT_FIRST`` at the top of the package. It is 0
@@ -33,7 +34,10 @@ than its parent, one node per present slot), a root price equal to the best pres
 one-level rule, and hand-worked results for the design review's tie case (DR-3), a delete that
 ties and the empty-flag sequence (DR-8). Four deliberately broken copies (no swap after a
 displacement, a lost free-count increment, the wrong child on a pull-up, no ECO compare) each
-failed these checks. That self-test is not part of the repository.
+failed these checks. When the specification put the full-book check ahead of the duplicate check,
+we ran the self-test again with hand-worked cases for a full book (full, then a duplicate at 62
+levels, then an add), and a copy of the model with the old order failed it. That self-test is not
+part of the repository.
 
 Testbench
 ---------
@@ -56,9 +60,18 @@ Checks made in every run:
   ``ev*_ready`` first rises, ``ev*_ready`` rises within 300 cycles of ``rst_n`` rising, and neither
   is unknown after the reset;
 - every frame comes back from the ring seven ``ring_clk`` cycles after it went in, four bytes long,
-  with its command byte unchanged, a status of done or busy (never both, other bits zero), and a
-  frame to node 7 unchanged; a frame that passed its node while ``rst_n`` was low answers busy;
+  with its command byte unchanged and a status of done or busy (never both, other bits zero);
+  returned frames are matched to sent ones by their start edge, so a lost frame is reported as lost;
+- only a read answered done carries data: the data bytes of writes and of busy answers come back
+  as they were sent, and a frame to node 7 comes back unchanged with status zero;
+- a node decides on a frame when byte 1 reaches it. From the third rising edge of ``ring_clk``
+  after ``rst_n`` falls until 256 ``clk`` cycles after it rises (the sweep), that decision must be
+  busy; a read answered earlier may still bring the value from before the reset;
 - ``ring_out_valid`` is low while ``ring_rst_n`` is low.
+
+The ring controller of the bench starts its first frame after a ring reset at the fourth rising
+edge of ``ring_clk`` after ``ring_rst_n`` rises (interface specification, Resets), and exactly at
+that edge when an access is waiting, which is the access in the first cycle after the reset.
 
 Both resets are asserted together at their minimum lengths (4 cycles of ``clk``, 4 of ``ring_clk``)
 at the start of every run, so the gate-level runs from random start states begin from the shortest
@@ -70,7 +83,8 @@ after 20 errors.
 Runs
 ----
 
-Each run ends with ``BENCH PASS`` or ``BENCH FAIL``.
+Each run ends with ``BENCH PASS`` or ``BENCH FAIL``. The Covers column names the rule of the
+specification or the interface specification and the design review's case.
 
 .. list-table::
    :header-rows: 1
@@ -84,46 +98,61 @@ Each run ends with ``BENCH PASS`` or ``BENCH FAIL``.
        events cover each pipeline once in a shuffled order, books are held near 24 levels and most
        prices fall near the touch, so about one event in ten moves a best level. This is the
        activity for power.
-     - Throughput and latency, DR-1; prints ``latency_cycles``, ``latency_spread_cycles``,
-       ``lane_accept_pct`` and the window ``workload_start_ns`` to ``workload_end_ns``
+     - Interface, Throughput and latency; DR-1. Prints ``latency_cycles``,
+       ``latency_spread_cycles``, ``lane_accept_pct`` and the window ``workload_start_ns`` to
+       ``workload_end_ns``
    * - ``+test=burst``
      - Each pipeline in turn receives events from both lanes in every cycle, in runs of one to six
        back-to-back events on one instrument. Applied operations are counted in a window that
        starts after the backlog has built; the figure is the lower of two long bursts of about
        2,000 cycles (engine 2 ask, engine 3 bid).
-     - One operation every two cycles a pipeline; prints ``burst_ops_per_100_cycles``
+     - Interface, Throughput and latency (one operation every two cycles a pipeline); prints
+       ``burst_ops_per_100_cycles``
    * - ``+test=cases``
      - The directed cases below.
-     - DR-1 to DR-10 and the ordering cases
+     - DR-1 to DR-10, R2-1 to R2-3; interface, Outcome of an event (full book) and Register ring
+       (node 7)
    * - ``+test=random +seed=N`` (1 to 3)
-     - One instrument with three prices back to back, then three books filled deep, then every book
-       with random stalls at the east edge, then one book filled to 63 levels (an add to it is a
-       duplicate) and drained. About 2% dispatch rejects, 4% events drawn without regard to
-       presence, random reserved bits, half the levels implied.
-     - Heap rules, acceptance, ECO tie rule, DR-3, DR-9
+     - One book of every pipeline in turn, back to back: over a background of about 30 levels,
+       slots 0 to 7 and 32 to 39 are added and deleted again and again, priced from three values
+       at the touch or anywhere in the 15-bit range. Then three books filled deep (10% of adds
+       priced anywhere), then every book with random stalls at the east edge, then one book filled
+       to 63 levels (an add to it is rejected as full) and drained. About 2% dispatch rejects, 4%
+       events drawn without regard to presence, random reserved bits, half the levels implied.
+     - Specification, Heap and Acceptance; interface, Outcome of an event and Order; ECO tie
+       rule; DR-3, DR-4, DR-9, R2-2
    * - ``+test=stall +seed=4``
      - Both lanes stream while the east edge stalls for 20 to 320 cycles at random, then
        ``up0_ready`` is held low for 800 cycles while events for every engine keep coming.
-     - No update lost under a long stall, DR-7
+     - Specification, East merge (no update lost under a long stall); DR-7
    * - ``+test=reset_core +seed=5``
      - Four core resets in mid-traffic (minimum length and longer), a ring read that the reset
        meets, events and a ring read waiting in the first cycle after the reset, then eight adds
-       and four deletes on one book.
-     - Resets (core alone), DR-2
+       and four deletes on one book. Then twice (node 0 and a random engine node) a read whose
+       first frame has started a request and whose data wait in the read buffer when a core reset
+       comes: after the reset the counter is stepped once, the first frame of the next read must
+       answer busy, and the read must bring the new count.
+     - Interface, Resets (core alone) and Register ring (a core reset empties the read buffer);
+       DR-2
    * - ``+test=reset_ring +seed=6``
-     - Traffic throughout; eight ring resets at random points of a counter write and four reads,
-       each followed by a read in the first ring cycle after the reset.
-     - Resets (ring alone), sorting unchanged by a ring reset
+     - Traffic throughout; eight ring resets at random points of a counter write and four reads.
+       In even rounds the cut access starts again at exactly the fourth rising edge of
+       ``ring_clk`` after the release (checked). In odd rounds a frame starts one, two or three
+       edges after the release and must be lost or come back unchanged.
+     - Interface, Resets (ring alone, the controller's first frame); R2-3
    * - ``+test=reset_transfer +seed=7``
      - Core reset alone, ring reset alone and both together, at their minimum lengths, asserted in
        each of the twelve ring cycles from the arrival of a read or write frame at its node, which
-       covers the request, the acknowledge and the return to idle.
-     - Resets in each cycle of a transfer between the clocks
+       covers the request, the acknowledge and the return to idle. Every read is compared with the
+       model, the first one after a core reset included. The counters are stepped by a dispatch
+       reject, a duplicate add, an absent delete or an add to a book of 63 levels.
+     - Interface, Resets (each cycle of a transfer between the clocks)
 
 A counter write that a ring reset cuts may or may not reach the core (interface specification,
-Resets), so the next read accepts either outcome. A read that a core reset cuts may deliver the
-value from before the reset, which the interface specification leaves open, so the first read
-after a core reset is not compared and the second one is.
+Resets), so the next read accepts either outcome. A core reset empties the read buffers, so every
+read whose node decided from the third rising edge of ``ring_clk`` after ``rst_n`` fell must bring
+a value counted after the reset. Only a read decided before that edge may bring the value from
+before the reset.
 
 Directed cases
 --------------
@@ -132,7 +161,8 @@ The cases are text files in tests/cases, listed in ``cases.txt`` and run in that
 queues an event on a lane as soon as possible, at an edge of the case, or a number of cycles after
 the transfer of the event before (``+0`` is the same edge on the other lane); other commands fill
 a book, add and delete one slot at a range of gaps, toggle a slot so that every event moves a best
-level, reset, stall the east edge, reset the ring, run random traffic and read the counters. A case
+level, reset, stall the east edge, reset the ring, run random traffic, read or clear one counter
+(``ring read|write NODE REGISTER``) and read all counters. A case
 begins when the sorter is quiet. The run reports the cases in which an event was transferred later
 than planned because a lane was not ready.
 
@@ -171,7 +201,9 @@ than planned because a lane was not ready.
        row stream updates.
      - DR-7
    * - ``dr08_empty_flag.txt``
-     - Add and delete one level; reset; add price 0, slot 0, outright.
+     - Add and delete one level; reset; add price 0, slot 0, outright. Then in every pipeline, add,
+       delete and add again one level with the same price, slot and flag, so that only the empty
+       flag tells the updates apart, and after a reset price 0, slot 0, outright.
      - DR-8
    * - ``dr09_unserved.txt``
      - Events for instruments 96 and 127 and for slot 63 on both lanes, followed by normal events
@@ -185,20 +217,106 @@ than planned because a lane was not ready.
      - Lane 0's head waiting for a credit while lane 0 accepts an add and lane 1 one cycle later
        the delete of the same slot; add, add and delete of a node that sinks through a book of 40
        levels at gaps of 2; ring resets while the lanes stream and a counter is written.
-     - Order of application; ring reset alone
+     - Order of application; R2-1, R2-2, R2-3
+   * - ``full_book.txt``
+     - A bid book (engine 1) and an ask book (engine 4) filled to 63 levels; adds to them with their
+       slot present; a delete and an add of one slot on one edge in both lane orders; a duplicate
+       add at 62 levels; the full-book and duplicate counters read through the ring. Writes to
+       node 7 (registers 1 and 4) clear no counter, and a write to node 5 clears its own.
+     - Interface, Outcome of an event (full before duplicate) and Register ring (node 7)
 
-Open failures
--------------
+Results
+-------
 
-- ``reset_ring``, ``reset_transfer`` and the ring reset case of ``ordering.txt`` fail: a frame
-  that enters ``ring_in_data`` in the first two ``ring_clk`` cycles after ``ring_rst_n`` rises
-  never comes back, because the ring nodes leave reset through their synchronizer. The interface
-  specification (Resets) does not say that the controller must wait, and the requirements ask for an
-  access in the first cycle after each reset ends. With the controller waiting two cycles
-  (``+ring_settle=2``, a diagnostic option of the bench) the ring reset run passes. Either the
-  specification states the wait, and the bench's default follows it, or the ring takes a frame in
-  the first cycle.
-- The full-book counters (ring registers 1 and 4 of each engine node) can never count. A book of 63
-  levels holds every slot from 0 to 62, and slot 63 is rejected at the dispatch, so every add to a
-  full book is rejected as a duplicate first. The bench reads them as zero; the logic behind them
-  cannot be reached by any test.
+All runs below were made on the RTL of this revision, with the bench built by Verilator 5.046, and
+the cases run again in the four-state simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Figures and notes
+   * - ``+test=workload``
+     - pass
+     - ``latency_cycles`` 13, ``latency_spread_cycles`` 0, ``lane_accept_pct`` 100, 9,458 cycles
+   * - ``+test=burst``
+     - pass
+     - ``burst_ops_per_100_cycles`` 50 (engine 2 ask 995 operations in 1,989 cycles, engine 3 bid
+       992 in 1,983)
+   * - ``+test=cases``
+     - pass
+     - 42,706 cycles; also passes in the four-state simulator (42,741 cycles there)
+   * - ``+test=random +seed=1`` to ``3``
+     - pass
+     - 20,631, 20,877 and 20,607 cycles
+   * - ``+test=stall +seed=4``
+     - pass
+     - 7,395 cycles
+   * - ``+test=reset_core +seed=5``
+     - pass
+     - 12,565 cycles
+   * - ``+test=reset_ring +seed=6``
+     - pass
+     - 16,739 cycles; four frames started one to three edges after a ring reset, all four lost
+   * - ``+test=reset_transfer +seed=7``
+     - pass
+     - 54,124 cycles; one read brought the value from before a core reset, decided within three
+       ring edges of ``rst_n`` falling
+
+The ten runs take about 31 s of processor time together.
+
+Each new check was seen to fail once on a bad input: the controller's first frame at the third
+edge after a ring reset (frames lost), an early frame at the fourth edge (answered), a read
+buffer that a core reset leaves full (the first read after the reset answered done with the old
+count), ring writes and reads started while the core is in reset (answered done during the
+sweep), and the duplicate check ahead of the full check (full-book counters read 0 in the cases
+run, duplicate counts off by one in the random run).
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's coverage check, over all ten runs, reached 100% of lines (792 of 792) and
+100% of branches (313 of 313) of the RTL, against a goal of 90% each. Nothing is excluded.
+
+The mutant check of the sign-off command (default draw) caught 27 of 30 mutants over all modules
+(90%, at least 85% asked) and 18 of 20 in control logic (90%, at least 70% asked). One mutant of each
+draw was proved to change no output. The first draw of this bench caught 25 of 30. The survivors
+then were a publisher that misses an empty flag change (now caught by the every-pipeline case of
+``dr08_empty_flag.txt``) and a pull-up price bit at level 4 (now caught by the draining of the
+churn phase of the random runs). Five mutants still survive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Status
+   * - ``move_history``: the no-floor term inverted in the match of one- and two-cycle-old reports
+       (engine 0 ask)
+     - Survives. A delete must look up its slot from a report two or three cycles old while the
+       sequence numbers fall in the half that the fault changes. Not yet aimed at.
+   * - ``sorter_pkg`` report match: bit 1 of the slot of one level 3 report inverted, as level 0
+       tracks a delete (engine 3 bid)
+     - Survives. It needs a delete issued four cycles after an operation that moves its target at
+       level 3. The same fault in every instance is caught by the random run. Not yet aimed at.
+   * - ``heap_entry``: bit 5 of the slot of one entry of the delete history stuck at 0 (engine 3 bid)
+     - Survives. It needs deletes of slots ``s + 32`` and ``s`` within 16 cycles with the second
+       one's target still moving. The churn phase makes such pairs, but not yet in that entry.
+   * - ``macro_level_control``: the sweep left out of the level 5 table's write enable (engine 1 ask)
+     - Survives. We find no input that shows it: the lookup takes level 5 last, and a slot whose
+       node stands at level 5 has had its entry written when it got there. Reasoned, not proved.
+   * - ``level_compute``: a delete that has ended at level 2 also reads level 3 (engine 4 ask)
+     - Survives. The extra read changes no node and no table, so only the macro's pins change.
+       Reasoned, not proved.
+
+Open points
+-----------
+
+- The three survivors above that an input can reach still need better tests.
+- ``A counter clear and an event in the same cycle leave the counter at zero`` (interface
+  specification, Register ring) is not aimed at: the cycle in which a clear reaches the core
+  cannot be placed from the ports. The saturation of a counter at 65535 is not run either.
+- Reads decided up to the third ring edge after ``rst_n`` falls may bring the value from before
+  the reset. A read buffer that is still full at that edge may by our reading answer at the fourth
+  edge when ``rst_n`` falls just before a ring edge. The bench would report that as a failure, but
+  no run has met it.
