@@ -48,9 +48,50 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "sorter_tb",
+    "files": [
+      "rtl/lane_buffer.sv",
+      "rtl/dispatch.sv",
+      "rtl/spine_stage.sv",
+      "rtl/merge_stage.sv",
+      "rtl/sorter.sv",
+      "model/book_model.sv",
+      "tb/sorter_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/cases.txt",
+      "tests/cases/dr01_issue_gaps.txt",
+      "tests/cases/dr02_reset_mid_traffic.txt",
+      "tests/cases/dr03_displaced_ties.txt",
+      "tests/cases/dr04_delete_in_flight.txt",
+      "tests/cases/dr05_split_lanes.txt",
+      "tests/cases/dr06_full_pipeline.txt",
+      "tests/cases/dr07_east_drops.txt",
+      "tests/cases/dr08_empty_flag.txt",
+      "tests/cases/dr09_unserved.txt",
+      "tests/cases/dr10_merge_fairness.txt",
+      "tests/cases/ordering.txt",
+      "tests/cases/full_book.txt"
+    ],
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=burst",
+      "+test=cases",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=stall +seed=4",
+      "+test=reset_core +seed=5",
+      "+test=reset_ring +seed=6",
+      "+test=reset_transfer +seed=7"
+    ],
+    "instance": "dut.u_engine0"
+  },
   "spec": "doc/spec.rst",
-  "model": null,
+  "model": "model/book_model.sv",
   "macros": [
     "fakeram7_64x28",
     "fakeram7_128x64",
