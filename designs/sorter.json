@@ -92,6 +92,7 @@
   "spec": "doc/spec.rst",
   "model": "model/book_model.sv",
   "macros": [
+    "engine",
     "fakeram7_64x28",
     "fakeram7_128x64",
     "fakeram_256x64",
