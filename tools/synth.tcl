@@ -49,7 +49,8 @@ if {$::env(SYNTH_SCAN_PINS) ne ""} {
   set_false_path -through [get_pins $::env(SYNTH_SCAN_PINS)]
 }
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# The inner stages guide the equivalence check of the netlists that layout makes from this one.
+synthesize -effort $::env(SYNTH_EFFORT) -stages $reports/stages
 
 file mkdir $reports
 report_results > $reports/results.txt
