@@ -19,9 +19,15 @@ KIT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7*
 MACROS := fakeram7_64x28 fakeram7_128x64 fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64
 MACRO_LEFS := $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
 MACRO_LIBS := $(foreach m,$(MACROS),$(KIT_LIB_DIR)/$(m).lib)
+KIT_GDS := $(foreach f,$(KIT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(f)_220121a.gds)
+KIT_KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+# The kit's memories have no layout: their cells keep the LEF outline and are black boxes at sign-off.
+GDS_EMPTY_CELLS := fake(ram|regfile).*
 export PLATFORM_DIR KIT_LEFS KIT_LIBS_SLOW KIT_LIBS_FAST KIT_LIBS_TYPICAL MACRO_LEFS MACRO_LIBS KIT_DONT_USE
 
 include tools/tools.mk
+include scripts/checks.mk
+include tools/equivalence.mk
 
 # SOURCES
 # The memories' behavioural models are read and kept as black boxes.
@@ -30,12 +36,22 @@ design_files = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open(
 ENGINE_RTL ?= $(call design_files,engine) $(MACRO_MODELS)
 SORTER_RTL ?= $(call design_files,sorter) $(MACRO_MODELS)
 
-FLOW_LIB := $(filter-out flow/lib/picture.tcl,$(wildcard flow/lib/*.tcl))
+# Procedures shared by the stages; a stage's own script is a dependency of that stage alone.
+FLOW_LIB := flow/lib/common.tcl flow/lib/macros.tcl flow/lib/scan.tcl flow/lib/spares.tcl flow/lib/clock.tcl
 
-.PHONY: all engine sorter synth-engine clock-engine synth-sorter early-engine early-sorter check-floorplan check-floorplan-engine check-floorplan-sorter clean-engine clean-sorter shell-env FORCE
+.PHONY: handoff signoff signoff-engine signoff-sorter project-checks ci ci-signoff ci-flow ci-early ci-route ci-equivalence equivalence-engine equivalence-sorter all engine sorter synth-engine clock-engine synth-sorter early-engine early-sorter check-floorplan check-floorplan-engine check-floorplan-sorter clean-engine clean-sorter shell-env FORCE
 all: engine sorter
 engine: build/engine/3_place.def build/engine/place.png
 sorter: build/sorter/3_place.def build/sorter/place.png
+
+# $(call merge_gds,top,def,lefs,gds files,out,log) streams a routed level with its cells' layouts.
+define merge_gds
+	mkdir -p $(dir $(6))
+	klayout -b -r flow/lib/merge_gds.py -rd in_def=$(2) -rd top=$(1) -rd out=$(5:.gds=.part.gds) -rd tech=$(KIT_KLAYOUT_TECH) \
+	  -rd lefs="$(abspath $(3))" -rd gds="$(abspath $(4))" -rd empty='$(GDS_EMPTY_CELLS)' > $(6) 2>&1 \
+	  || { tail -20 $(6); exit 1; }
+	mv $(5:.gds=.part.gds) $(5)
+endef
 
 # STAMPS
 # A stage reruns only when the content of its inputs or settings changed: each stamp holds their sums and
@@ -74,18 +90,37 @@ build/engine/stamps/4_clock: build/engine/3_place.odb flow/engine/setup.tcl flow
 build/engine/4_clock.odb: build/engine/stamps/4_clock
 	$(call layout,engine,flow/engine/clock.tcl,build/engine/logs/4_clock.log)
 
+build/engine/stamps/5_1_global: build/engine/4_clock.odb flow/engine/setup.tcl flow/lib/global_route.tcl constraints/engine.sdc $(FLOW_LIB) FORCE
+	$(call stamp)
+build/engine/5_1_global.odb: build/engine/stamps/5_1_global
+	$(call layout,engine,flow/lib/global_route.tcl,build/engine/logs/5_1_global.log)
+
+build/engine/stamps/5_2_route: build/engine/5_1_global.odb flow/engine/setup.tcl flow/lib/detail_route.tcl $(FLOW_LIB) FORCE
+	$(call stamp)
+build/engine/5_2_route.odb: build/engine/stamps/5_2_route
+	$(call layout,engine,flow/lib/detail_route.tcl,build/engine/logs/5_2_route.log)
+
+build/engine/stamps/6_final: build/engine/5_2_route.odb flow/engine/setup.tcl flow/lib/final.tcl constraints/engine.sdc $(FLOW_LIB) FORCE
+	$(call stamp)
+build/engine/6_final.odb: build/engine/stamps/6_final
+	$(call layout,engine,flow/lib/final.tcl,build/engine/logs/6_final.log)
+build/engine/6_final.v build/engine/6_final.spef build/engine/6_final.sdc: build/engine/6_final.odb ;
+
+build/engine/6_final.gds: build/engine/6_final.odb flow/lib/merge_gds.py
+	$(call merge_gds,engine,build/engine/6_final.def,$(KIT_LEFS) $(MACRO_LEFS),$(KIT_GDS),$@,build/engine/logs/6_gds.log)
+
 build/engine/%.def: build/engine/%.odb ;
 
 build/engine/place.png: build/engine/3_place.def flow/lib/picture.tcl
 	$(call picture,engine,flow/lib/picture.tcl,build/engine/logs/picture.log)
 
 # Views for the top, one corner a session
-build/engine/stamps/abstract: build/engine/3_place.odb flow/engine/setup.tcl flow/engine/abstract.tcl constraints/engine.sdc $(FLOW_LIB) FORCE
+build/engine/stamps/abstract: build/engine/6_final.odb build/engine/6_final.spef flow/engine/setup.tcl flow/lib/abstract.tcl constraints/engine.sdc $(FLOW_LIB) FORCE
 	$(call stamp)
 build/engine/abstract/engine.lef: build/engine/stamps/abstract
-	$(call layout,engine,flow/engine/abstract.tcl,build/engine/logs/abstract_slow.log,FLOW_CORNER=slow)
-	$(call layout,engine,flow/engine/abstract.tcl,build/engine/logs/abstract_fast.log,FLOW_CORNER=fast)
-	$(call layout,engine,flow/engine/abstract.tcl,build/engine/logs/abstract_typical.log,FLOW_CORNER=typical)
+	$(call layout,engine,flow/lib/abstract.tcl,build/engine/logs/abstract_slow.log,FLOW_CORNER=slow)
+	$(call layout,engine,flow/lib/abstract.tcl,build/engine/logs/abstract_fast.log,FLOW_CORNER=fast)
+	$(call layout,engine,flow/lib/abstract.tcl,build/engine/logs/abstract_typical.log,FLOW_CORNER=typical)
 build/engine/abstract/engine_%.lib: build/engine/abstract/engine.lef ;
 
 # SORTER
@@ -112,10 +147,44 @@ build/sorter/stamps/3_place: build/sorter/2_grid.odb flow/sorter/setup.tcl flow/
 build/sorter/3_place.odb: build/sorter/stamps/3_place
 	$(call layout,sorter,flow/sorter/place.tcl,build/sorter/logs/3_place.log)
 
+build/sorter/stamps/4_clock: build/sorter/3_place.odb flow/sorter/setup.tcl flow/sorter/clock.tcl constraints/sorter.sdc $(FLOW_LIB) FORCE
+	$(call stamp)
+build/sorter/4_clock.odb: build/sorter/stamps/4_clock
+	$(call layout,sorter,flow/sorter/clock.tcl,build/sorter/logs/4_clock.log)
+
+build/sorter/stamps/5_1_global: build/sorter/4_clock.odb flow/sorter/setup.tcl flow/lib/global_route.tcl constraints/sorter.sdc $(FLOW_LIB) FORCE
+	$(call stamp)
+build/sorter/5_1_global.odb: build/sorter/stamps/5_1_global
+	$(call layout,sorter,flow/lib/global_route.tcl,build/sorter/logs/5_1_global.log)
+
+build/sorter/stamps/5_2_route: build/sorter/5_1_global.odb flow/sorter/setup.tcl flow/lib/detail_route.tcl $(FLOW_LIB) FORCE
+	$(call stamp)
+build/sorter/5_2_route.odb: build/sorter/stamps/5_2_route
+	$(call layout,sorter,flow/lib/detail_route.tcl,build/sorter/logs/5_2_route.log)
+
+build/sorter/stamps/6_final: build/sorter/5_2_route.odb flow/sorter/setup.tcl flow/lib/final.tcl constraints/sorter.sdc $(FLOW_LIB) FORCE
+	$(call stamp)
+build/sorter/6_final.odb: build/sorter/stamps/6_final
+	$(call layout,sorter,flow/lib/final.tcl,build/sorter/logs/6_final.log)
+build/sorter/6_final.v build/sorter/6_final.spef build/sorter/6_final.sdc: build/sorter/6_final.odb ;
+
+# The engines' cells take the routed engine's layout.
+build/sorter/6_final.gds: build/sorter/6_final.odb build/engine/6_final.gds flow/lib/merge_gds.py
+	$(call merge_gds,sorter,build/sorter/6_final.def,$(KIT_LEFS) $(MACRO_LEFS) build/engine/abstract/engine.lef,$(KIT_GDS) build/engine/6_final.gds,$@,build/sorter/logs/6_gds.log)
+
 build/sorter/%.def: build/sorter/%.odb ;
 
 build/sorter/place.png: build/sorter/3_place.def flow/lib/picture.tcl
 	$(call picture,sorter,flow/lib/picture.tcl,build/sorter/logs/picture.log)
+
+# Views of the routed top for chip integration, one corner a session
+build/sorter/stamps/abstract: build/sorter/6_final.odb build/sorter/6_final.spef flow/sorter/setup.tcl flow/lib/abstract.tcl constraints/sorter.sdc $(FLOW_LIB) FORCE
+	$(call stamp)
+build/sorter/abstract/sorter.lef: build/sorter/stamps/abstract
+	$(call layout,sorter,flow/lib/abstract.tcl,build/sorter/logs/abstract_slow.log,FLOW_CORNER=slow)
+	$(call layout,sorter,flow/lib/abstract.tcl,build/sorter/logs/abstract_fast.log,FLOW_CORNER=fast)
+	$(call layout,sorter,flow/lib/abstract.tcl,build/sorter/logs/abstract_typical.log,FLOW_CORNER=typical)
+build/sorter/abstract/sorter_%.lib: build/sorter/abstract/sorter.lef ;
 
 synth-sorter: build/sorter/synth.v
 
@@ -151,3 +220,94 @@ check-floorplan-sorter: build/sorter/3_place.def
 # A shell with the flow's environment, for debugging: make shell-env > /tmp/env.sh
 shell-env:
 	@for v in PLATFORM_DIR KIT_LEFS KIT_LIBS_SLOW KIT_LIBS_FAST KIT_LIBS_TYPICAL MACRO_LEFS MACRO_LIBS KIT_DONT_USE; do echo "export $$v='$${!v}'"; done
+
+# ROUTED LEVELS
+# Each level's routed DEF is held to legal placement and macros, connected supplies and routed nets.
+# The router's markers and the slack must be zero or listed in signoff/pending (NAME:routing, NAME:slack).
+route-check-%: build/%/5_2_route.odb
+	CHECK_BLOCK=$* CHECK_DEF=build/$*/5_2_route.def \
+	  $(OPEN_LAYOUT_TOOL) -no_init -no_splash -threads 1 -exit flow/lib/route_check.tcl > build/$*/logs/route_check.log 2>&1 \
+	  || { grep -E "^FAIL|Error" build/$*/logs/route_check.log; exit 1; }
+	grep -E "^(PASS|FAIL)" build/$*/logs/route_check.log
+	markers=$$(grep -c "^violation type:" build/$*/reports/5_2_route.check.rpt || true); \
+	setup=$$(awk '{print $$4}' build/$*/reports/5_2_route.summary); \
+	hold=$$(awk '{print $$8}' build/$*/reports/5_2_route.summary); \
+	echo "$*: $$markers router markers, setup $$setup ps, hold $$hold ps after detailed routing"; \
+	listed() { grep -q "^$*:$$1" signoff/pending 2>/dev/null; }; \
+	failed=0; \
+	[ "$$markers" -eq 0 ] || listed routing || { echo "FAIL $*: router markers not in signoff/pending"; failed=1; }; \
+	awk -v s=$$setup 'BEGIN {exit !(s >= 0)}' || listed slack || { echo "FAIL $*: negative setup slack not in signoff/pending"; failed=1; }; \
+	awk -v s=$$hold 'BEGIN {exit !(s >= 0)}' || listed slack || { echo "FAIL $*: negative hold slack not in signoff/pending"; failed=1; }; \
+	exit $$failed
+
+# EQUIVALENCE
+# The routed netlists against the RTL, scan held off. At the top the engines are black boxes on both
+# sides, and scan_in is held low too, since layout gates the engines' chain inputs with scan_en.
+equivalence-engine: build/engine/5_2_route.odb
+	$(call equivalence,engine,build/engine/5_2_route.v,$(ENGINE_RTL),$(MACROS),build/engine/equivalence,scan_en: 0)
+equivalence-sorter: build/sorter/5_2_route.odb
+	$(call equivalence,sorter,build/sorter/5_2_route.v,$(SORTER_RTL),$(MACROS) engine,scan_en: 0$(COMMA) scan_in: 0)
+
+# HAND-OFF
+# GDS, LEF, Liberty of each corner, netlist, SPEF and SDC of both levels
+HANDOFF := build/handoff
+handoff: build/engine/6_final.gds build/engine/abstract/engine.lef build/sorter/6_final.gds build/sorter/abstract/sorter.lef
+	rm -rf $(HANDOFF)
+	for level in engine sorter; do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp build/$$level/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp build/$$level/abstract/$$level.lef $(HANDOFF)/$$level/$$level.lef; \
+	  for corner in slow typical fast; do cp build/$$level/abstract/$${level}_$$corner.lib $(HANDOFF)/$$level/; done; \
+	  cp build/$$level/6_final.v $(HANDOFF)/$$level/$$level.v; \
+	  cp build/$$level/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
+	  cp constraints/$$level.sdc $(HANDOFF)/$$level/$$level.sdc; \
+	  cp build/$$level/6_final.sdc $(HANDOFF)/$$level/$${level}_func_as_built.sdc; \
+	done
+	ls -l $(HANDOFF)/*
+
+# SIGN-OFF
+# From a clean checkout: every level to GDS, the engine's sign-off, then the top's, which needs the
+# engine's run on the same GDS, then the project's own checks. Every step runs; the first failure sets
+# the exit code. PROJECT_CHECKS names the project's check targets.
+SIGNOFF_OUT ?= build/signoff
+SIGNOFF_JOBS ?= 8
+PROJECT_CHECKS ?= checks
+signoff-engine: build/engine/6_final.gds
+	signoff run signoff/engine.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/engine
+signoff-sorter: build/sorter/6_final.gds
+	signoff run signoff/sorter.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/sorter -D engine_report=$(SIGNOFF_OUT)/engine/report.json
+project-checks:
+	$(MAKE) --no-print-directory $(PROJECT_CHECKS)
+signoff: build/engine/6_final.gds build/sorter/6_final.gds handoff
+	failed=0; \
+	for target in signoff-engine signoff-sorter project-checks; do \
+	  $(MAKE) --no-print-directory $$target || { failed=1; echo "$$target failed"; }; \
+	done; \
+	exit $$failed
+
+# CI
+# Sign-off's quick groups, the flow at full size through detailed routing at every level (the engine
+# to its views, which the top needs), the early checks on each placed level, the routed-level checks,
+# equivalence and the floorplan check. Every step runs; the first failure sets the exit code.
+CI_OUT := build/signoff-ci
+ci-signoff:
+	signoff run signoff/sorter.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(CI_OUT)/sorter
+	signoff run signoff/engine.toml -j $(SIGNOFF_JOBS) --only lock,design --out $(CI_OUT)/engine
+ci-flow: build/engine/5_2_route.odb build/engine/abstract/engine.lef build/sorter/5_2_route.odb
+ci-early: build/engine/3_place.def build/sorter/3_place.def
+	signoff run signoff/engine.toml -j $(SIGNOFF_JOBS) --early build/engine/3_place.def --out $(CI_OUT)/engine-early
+	signoff run signoff/sorter.toml -j $(SIGNOFF_JOBS) --early build/sorter/3_place.def --out $(CI_OUT)/sorter-early
+ci-route: route-check-engine route-check-sorter
+ci-equivalence: equivalence-engine equivalence-sorter
+ci:
+	start=$$(date +%s); failed=0; \
+	for target in ci-signoff ci-flow ci-early ci-route equivalence-engine equivalence-sorter check-floorplan; do \
+	  if $(MAKE) --no-print-directory $$target; then continue; fi; \
+	  if grep -q "^$$target " signoff/pending; then \
+	    echo "$$target failed, a listed miss: $$(grep "^$$target " signoff/pending)"; \
+	  else \
+	    failed=1; echo "$$target failed"; \
+	  fi; \
+	done; \
+	echo "ci: $$(( $$(date +%s) - start )) s, exit $$failed"; \
+	exit $$failed

@@ -38,7 +38,10 @@ if {$mode eq "shift"} {
 # PORT DRIVERS AND LOADS
 # The lanes' loads and budgets are those of functional mode; in shift mode every port has the ring and
 # scan pins' 10 fF and 4.5 ns.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Views for chip integration are written without drivers, which would count into every arc.
+if {![info exists ::sdc_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 if {$mode eq "func"} {
   set_load 4 [get_ports {ev0_ready ev1_ready}]

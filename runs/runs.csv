@@ -14,3 +14,15 @@ engine-p5,2e30239+,engine,placement,30.9,0.0,-10.5,,,13679.5,58664,70.5,engine-f
 engine-c2,2e30239+,engine,clock tree,7.0,0.0,10.0,,,14089.2,62195,72.6,engine-first-clock-tree.rst
 sorter-s2,2e30239+,sorter,synthesis,10,,,,,81266.1,4417,,sorter-first-placement.rst
 sorter-p3,2e30239+,sorter,placement,-139.0,-677.6,31.0,,,121249.1,13386,85.1,sorter-first-placement.rst
+engine-r1,22c8dc7+,engine,detailed route,26.1,0.0,10.0,0,137,14162.8,62089,73.0,engine-routing.rst
+engine-r2,22c8dc7+,engine,detailed route,22.3,0.0,10.1,0,318,14074.7,60881,72.5,engine-routing.rst
+engine-r5,22c8dc7+,engine,GDS,48.8,0.0,9.1,0,0,14160.9,62095,72.9,engine-routing.rst
+engine-r7,22c8dc7+,engine,GDS,40.6,0.0,8.0,0,0,14192.3,62416,73.1,engine-routing.rst
+engine-r9,fcd7aa3+,engine,GDS,34.7,0.0,9.3,0,0,12782.6,53723,73.3,engine-routing.rst
+engine-r10,fcd7aa3+,engine,GDS,25.2,0.0,8.5,0,0,12788.1,53895,73.3,engine-routing.rst
+engine-so3,fcd7aa3+,engine,sign-off,32.0,,6.8,,0,12788.1,53895,73.3,engine-routing.rst
+sorter-r1,22c8dc7+,sorter,global route,-35.1,-705.7,10.6,0,,121525.7,16524,85.3,sorter-routing.rst
+sorter-r2,22c8dc7+,sorter,GDS,38.8,0.0,11.9,0,0,121488.6,16176,85.3,sorter-routing.rst
+sorter-r4,fcd7aa3+,sorter,GDS,36.2,0.0,13.7,0,0,109486.5,16258,84.9,sorter-routing.rst
+sorter-r5,fcd7aa3+,sorter,GDS,20.2,0.0,9.4,0,0,109445.2,15830,84.9,sorter-routing.rst
+sorter-so1,fcd7aa3+,sorter,sign-off,18.0,,5.4,,0,109445.2,15830,84.9,sorter-routing.rst

@@ -3,7 +3,8 @@ design = "designs/engine.json"
 
 [files]
 synth = "build/engine/synth.v"
-def = "build/engine/3_place.def"
+def = "build/engine/6_final.def"
+gds = "build/engine/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -63,8 +64,27 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and their gates at the ports are added by the layout flow"
 
-# SPARES
-[[allow]]
-what = "constant_output"
-names = ["spare_*"]
-reason = "spare gates for the functional ECO have their inputs tied low until they are used"
+# CLOCK CROSSINGS
+# Ring accesses cross between ring_clk and clk by a request and acknowledge handshake; the address,
+# write flag and response words are held while the handshake is in flight.
+[[crossing]]
+scheme = "synchroniser"
+from = ["init_done", "u_ring.request", "u_ring.u_bridge.acknowledge"]
+reason = "request, acknowledge and the table sweep's end pass two-flop synchronizers of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.request_address", "u_ring.request_write", "u_ring.u_bridge.response_data"]
+reason = "held from the request until the acknowledge, and taken only after the synchronized handshake"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.release_stages"]
+reason = "the core reset is asserted asynchronously and released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.release_stages"]
+reason = "the ring reset is asserted asynchronously and released through its own synchronizer"

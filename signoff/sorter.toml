@@ -1,9 +1,13 @@
 include = "signoff/sorter.limits.toml"
 design = "designs/sorter.json"
 
+[vars]
+engine_report = "build/signoff/engine/report.json"
+
 [files]
 synth = "build/sorter/synth.v"
-def = "build/sorter/3_place.def"
+def = "build/sorter/6_final.def"
+gds = "build/sorter/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -14,10 +18,12 @@ name = "shift"
 sdc = ["constraints/sorter.sdc"]
 
 # HARDENED ENGINE
-# Views of the placed engine until the engine is routed.
+# Views of the routed engine, each Liberty corner written in a session of its own.
 [[macro]]
 name = "engine"
 lef = "build/engine/abstract/engine.lef"
+gds = "build/engine/6_final.gds"
+report = "$engine_report"
 lib = { slow = "build/engine/abstract/engine_slow.lib", typical = "build/engine/abstract/engine_typical.lib", fast = "build/engine/abstract/engine_fast.lib" }
 
 # MEMORIES INSIDE THE ENGINE
@@ -49,8 +55,9 @@ stage = "layout"
 reason = "the top's scan flops, chains and their gates at the ports are added by the layout flow"
 
 # POWER
-# Bump sites in a 50 um checkerboard of VDD and VSS, each fed on the nearest M9 strap of its rail
-# (straps of flow/sorter/setup.tcl: 21.6 um pitch, VSS centred at 5.08 um and VDD at 8.28 um).
+# Bump sites on a 50 um grid from (25, 22.6) um, VDD and VSS alternating in a checkerboard, so each
+# rail's bumps stand 100 um apart along a row and 70.7 um apart diagonally. Each site feeds the centre
+# of the nearest M9 strap of its rail (21.6 um pitch, VSS centred at 5.08 um and VDD at 8.28 um).
 [power]
-sources.VDD = [["M9", 29.88, 22.6], ["M9", 116.28, 22.6], ["M9", 224.28, 22.6], ["M9", 310.68, 22.6], ["M9", 418.68, 22.6], ["M9", 526.68, 22.6], ["M9", 73.08, 72.6], ["M9", 159.48, 72.6], ["M9", 267.48, 72.6], ["M9", 375.48, 72.6], ["M9", 461.88, 72.6], ["M9", 569.88, 72.6], ["M9", 29.88, 122.6], ["M9", 116.28, 122.6], ["M9", 224.28, 122.6], ["M9", 310.68, 122.6], ["M9", 418.68, 122.6], ["M9", 526.68, 122.6], ["M9", 73.08, 172.6], ["M9", 159.48, 172.6], ["M9", 267.48, 172.6], ["M9", 375.48, 172.6], ["M9", 461.88, 172.6], ["M9", 569.88, 172.6], ["M9", 29.88, 222.6], ["M9", 116.28, 222.6], ["M9", 224.28, 222.6], ["M9", 310.68, 222.6], ["M9", 418.68, 222.6], ["M9", 526.68, 222.6]]
-sources.VSS = [["M9", 69.88, 22.6], ["M9", 177.88, 22.6], ["M9", 264.28, 22.6], ["M9", 372.28, 22.6], ["M9", 458.68, 22.6], ["M9", 566.68, 22.6], ["M9", 26.68, 72.6], ["M9", 113.08, 72.6], ["M9", 221.08, 72.6], ["M9", 329.08, 72.6], ["M9", 415.48, 72.6], ["M9", 523.48, 72.6], ["M9", 69.88, 122.6], ["M9", 177.88, 122.6], ["M9", 264.28, 122.6], ["M9", 372.28, 122.6], ["M9", 458.68, 122.6], ["M9", 566.68, 122.6], ["M9", 26.68, 172.6], ["M9", 113.08, 172.6], ["M9", 221.08, 172.6], ["M9", 329.08, 172.6], ["M9", 415.48, 172.6], ["M9", 523.48, 172.6], ["M9", 69.88, 222.6], ["M9", 177.88, 222.6], ["M9", 264.28, 222.6], ["M9", 372.28, 222.6], ["M9", 458.68, 222.6], ["M9", 566.68, 222.6]]
+sources.VDD = [["M9", 29.88, 22.6], ["M9", 116.28, 22.6], ["M9", 224.28, 22.6], ["M9", 332.28, 22.6], ["M9", 418.68, 22.6], ["M9", 526.68, 22.6], ["M9", 73.08, 72.6], ["M9", 181.08, 72.6], ["M9", 267.48, 72.6], ["M9", 375.48, 72.6], ["M9", 483.48, 72.6], ["M9", 29.88, 122.6], ["M9", 116.28, 122.6], ["M9", 224.28, 122.6], ["M9", 332.28, 122.6], ["M9", 418.68, 122.6], ["M9", 526.68, 122.6], ["M9", 73.08, 172.6], ["M9", 181.08, 172.6], ["M9", 267.48, 172.6], ["M9", 375.48, 172.6], ["M9", 483.48, 172.6], ["M9", 29.88, 222.6], ["M9", 116.28, 222.6], ["M9", 224.28, 222.6], ["M9", 332.28, 222.6], ["M9", 418.68, 222.6], ["M9", 526.68, 222.6]]
+sources.VSS = [["M9", 69.88, 22.6], ["M9", 177.88, 22.6], ["M9", 264.28, 22.6], ["M9", 372.28, 22.6], ["M9", 480.28, 22.6], ["M9", 26.68, 72.6], ["M9", 134.68, 72.6], ["M9", 221.08, 72.6], ["M9", 329.08, 72.6], ["M9", 415.48, 72.6], ["M9", 523.48, 72.6], ["M9", 69.88, 122.6], ["M9", 177.88, 122.6], ["M9", 264.28, 122.6], ["M9", 372.28, 122.6], ["M9", 480.28, 122.6], ["M9", 26.68, 172.6], ["M9", 134.68, 172.6], ["M9", 221.08, 172.6], ["M9", 329.08, 172.6], ["M9", 415.48, 172.6], ["M9", 523.48, 172.6], ["M9", 69.88, 222.6], ["M9", 177.88, 222.6], ["M9", 264.28, 222.6], ["M9", 372.28, 222.6], ["M9", 480.28, 222.6]]

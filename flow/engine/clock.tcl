@@ -1,4 +1,5 @@
 source flow/lib/common.tcl
+source flow/lib/clock.tcl
 source flow/$block/setup.tcl
 read_kit_corners
 read_db $build/3_place.odb
@@ -7,9 +8,18 @@ set_layers_and_rc
 set_dont_use $::env(KIT_DONT_USE)
 set_dont_use {DFFHQx4* DFFLQx4*}
 
+# MEMORY CLOCKS
+# The tree builder would give the memories a macro tree of their own, clocked apart from the
+# registers that read them, so their clock pins sit out the build and join the register tree after it.
+set detached [detach_macro_clocks $macro_clock_pins]
+
 # CLOCK TREE
+# Clock wires are estimated on M5, where the trunks run.
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -max_skew $clock_max_skew
+attach_macro_clocks $detached clk $macro_clock_buffer
+global_connect
 set_propagated_clock [all_clocks]
 
 # Port budgets follow the built tree, so the constraints are read again.
@@ -20,8 +30,11 @@ set_propagated_clock [all_clocks]
 # REPAIR
 estimate_parasitics -placement
 repair_clock_nets
-repair_timing -setup
+set_loop_margin 1
+repair_timing -setup -setup_margin $setup_margin
+set_loop_margin 0
 repair_timing -hold -hold_margin $hold_margin
+repair_shift_hold $hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -61,6 +61,14 @@ foreach side {bid ask} {
   }
 }
 
+# PIN ACCESS
+# The memories' pins are M4 stubs at one edge, and M5 is free over them.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    block_pin_strip $inst $macro_pin_blocked_layer $macro_pin_strip
+  }
+}
+
 # PINS
 foreach {span patterns} $pin_groups {
   lassign $span from to
@@ -68,7 +76,7 @@ foreach {span patterns} $pin_groups {
   set_io_pin_constraint -pin_names $names \
     -region bottom:[expr {$from * $die_width}]-[expr {$to * $die_width}]
 }
-place_pins -hor_layers M4 -ver_layers $pin_layer \
+place_pins -hor_layers M4 -ver_layers $pin_layer -min_distance $pin_spacing_tracks -min_distance_in_tracks \
   -exclude left:* -exclude right:* -exclude top:*
 
 # TAPS

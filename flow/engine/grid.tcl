@@ -12,7 +12,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $grid_pins
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 {*}[strap_options $strap_m5] -extend_to_boundary
+# M5 straps end at the core, clear of the signal pins on the south edge; the M6 straps carry the pins.
+add_pdn_stripe -grid core -layer M5 {*}[strap_options $strap_m5]
 add_pdn_stripe -grid core -layer M6 {*}[strap_options $strap_m6] -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -38,7 +38,12 @@ foreach {name share} {west 0.38 east 0.58} {
 }
 puts "spares: $spares cells in 8 islands"
 
+# The scan gates and spares join the supplies.
+global_connect
+
 # REPAIR AND LEGALIZATION
+# Every port that switches gets a buffer of its own.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

@@ -1,8 +1,9 @@
 # FLOORPLAN
-# Outline fixed from the first synthesis (run engine-s1: 52,405 cells, 12,032 um2 with the memories):
-# that area over 62% gives 19,406 um2 of core, 171.18 x 113.40 um on the site grid, and a 1.5:1 die.
-set die_width 173.34
-set die_height 115.56
+# Outline refitted after the flop cut (run engine-s4: 42,702 cells, 10,797 um2 with the memories):
+# that area over 62% gives 17,415 um2 of core, 162.27 x 107.46 um on the site grid (17,437 um2), and a
+# 1.5:1 die.
+set die_width 164.43
+set die_height 109.62
 set core_margin 1.08
 set site asap7sc7p5t
 
@@ -10,11 +11,13 @@ set site asap7sc7p5t
 # Node macros stand in a column on each outer edge, level 5 in the north corner and level 3 nearest the
 # south; the bid column (west) is mirrored so that all pins face inwards. Tables stand on the north edge.
 set column_order {level5 level4 level3_right level3_left}
-set column_gap 0.0
+set column_gap 1.08
 set table_order {table3 table4 table5}
-set table_offset 22.0
-set table_gap 5.4
+set table_offset 19.0
+set table_gap 8.1
 set macro_halo 2.0
+set macro_pin_blocked_layer M5
+set macro_pin_strip 0.2
 
 # Macros are found by master and by name: side, then role.
 set side_patterns {bid {bid} ask {ask}}
@@ -36,6 +39,8 @@ set role_patterns {
 # PINS
 # All signal pins on the south edge on M5, grouped by interface from west to east (shares of the width).
 set pin_layer M5
+# Pins stand six M5 tracks apart at least, so that the router reaches each from M4 without touching its neighbours.
+set pin_spacing_tracks 6
 set pin_groups {
   {0.10 0.24} {scan_en test_mode scan_in[*]}
   {0.26 0.47} {in_event0[*] in_event1[*] credit[*]}
@@ -82,12 +87,42 @@ set spare_cells {
 set spare_tie TIELOx1_ASAP7_75t_L
 
 # ABSTRACT
-# The top starts from the placed engine until the engine is routed.
-set abstract_source 3_place
+# The top's views come from the routed engine with its extracted parasitics.
+set abstract_source 6_final
 
 # CLOCK TREE
 # Clock wires are estimated on M5, which the tree's trunks use; the tree is built of strong buffers.
+# The memories' clock pins join the register tree after the build.
 set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_R
-set clock_buffers {BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_buffers {BUFx12f_ASAP7_75t_R}
+set clock_max_skew 30
+set macro_clock_pins {clk rclk wclk}
+set macro_clock_buffer BUFx6f_ASAP7_75t_R
+
+# REPAIR
+# Setup keeps 10 ps in hand for extraction; hold keeps 10 ps for the flat timing of the top.
+set setup_margin 10
 set hold_margin 10
+
+# The loop's compare paths start at the node memories' read data, and the ECO adds a term there. While
+# setup is repaired their clock-to-output carries 1.30 in place of the constraints' 1.10, about 44 ps
+# more on 218 ps, so that the layout keeps 40 ps on them.
+set loop_memories {fakeram*}
+set loop_derate 1.30
+set memory_derate 1.10
+
+# ROUTE
+# Global routing keeps a quarter of each layer's tracks free, as the kit's own setting does. Detailed
+# routing starts only within 20 ps of the clock, and stops after 30 minutes if it does not converge.
+set layer_adjustment 0.25
+set route_slack_limit 20
+set route_iterations 64
+set route_time_limit 1800
+
+# FILL
+# Each threshold flavour fills the gaps beside its own cells.
+set fill_cells {}
+foreach flavour {R L SL} {
+  lappend fill_cells FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour
+}

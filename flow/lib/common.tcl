@@ -77,11 +77,14 @@ proc report_stage {name} {
   set hold [worst_slack -min]
   set area [rsz::design_area]
   set utilization [expr {100.0 * [rsz::utilization]}]
-  set cells [llength [get_cells *]]
+  set cells 0
   set slvt 0
   set logic 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
+    if {![string match FILLER* $master]} {
+      incr cells
+    }
     if {[string match *_ASAP7_75t_* $master] && ![string match TAPCELL* $master]} {
       incr logic
       if {[string match *_SL $master]} {
@@ -151,4 +154,29 @@ proc read_kit_corners {} {
       read_liberty -corner $corner $lib
     }
   }
+}
+
+# Extra late derate on the node memories while setup is repaired (setup.tcl: loop_derate)
+proc set_loop_margin {on} {
+  set memories [get_cells -hierarchical -filter "ref_name =~ $::loop_memories"]
+  set factor [expr {$on ? $::loop_derate : $::memory_derate}]
+  set_timing_derate -late -cell_delay $factor $memories
+}
+
+# Markers in a report of the router's checker
+proc count_violations {file} {
+  set channel [open $file]
+  set count [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+
+# Functional mode's case analysis cuts the scan paths, so hold is repaired once more in shift mode.
+# Only ends that miss are mended there, since shift mode's long period hides functional setup.
+proc repair_shift_hold {margin} {
+  read_constraints shift
+  set_propagated_clock [all_clocks]
+  repair_timing -hold -hold_margin $margin -hold_missed_only
+  read_constraints func
+  set_propagated_clock [all_clocks]
 }

@@ -50,3 +50,26 @@ proc master_size {inst} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
 }
+
+# A routing obstruction over the strip of a macro behind its signal pins, so that the router reaches
+# each pin along its own layer from outside instead of by a via dropped just inside the macro's edge.
+proc block_pin_strip {inst layer_name depth} {
+  set block [ord::get_db_block]
+  set layer [[$block getTech] findLayer $layer_name]
+  set box [$inst getBBox]
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set pin [$iterm getBBox]
+    lappend pins [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
+  }
+  if {![llength $pins]} return
+  set x_min [tcl::mathfunc::min {*}[lmap pin $pins { lindex $pin 0 }]]
+  set y_min [tcl::mathfunc::min {*}[lmap pin $pins { lindex $pin 1 }]]
+  set x_max [tcl::mathfunc::max {*}[lmap pin $pins { lindex $pin 2 }]]
+  set y_max [tcl::mathfunc::max {*}[lmap pin $pins { lindex $pin 3 }]]
+  set reach [um $depth]
+  set x_min [expr {max([$box xMin], $x_min - $reach)}]
+  set x_max [expr {min([$box xMax], $x_max + $reach)}]
+  odb::dbObstruction_create $block $layer $x_min $y_min $x_max $y_max
+}

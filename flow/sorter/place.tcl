@@ -13,7 +13,12 @@ global_placement -timing_driven -routability_driven -density $placement_density
 set ring_flops [stitch_scan_chains $core_chains "" BUFx2_ASAP7_75t_R AND2x2_ASAP7_75t_R]
 stitch_ring_head $ring_port $ring_flops
 
+# The scan gates and spares join the supplies.
+global_connect
+
 # REPAIR AND LEGALIZATION
+# Every port that switches gets a buffer of its own.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

@@ -1,8 +1,8 @@
 # FLOORPLAN
 # Two rows of three engines with 11.88 um channels, a west column for the lanes and the dispatch and an
-# east column for the final merge; 2.4:1 over the engines' 173.34 x 115.56 um.
-set die_width 588.384
-set die_height 245.16
+# east column for the final merge; 2.4:1 over the engines' 164.43 x 109.62 um.
+set die_width 559.872
+set die_height 233.28
 set core_margin 1.08
 set site asap7sc7p5t
 set hard_blocks {engine}
@@ -53,3 +53,35 @@ set strap_m7 {width 0.544 spacing 0.448 pitch 10.8 offset 2.0}
 set strap_m8 {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
 set strap_m9 {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
 set grid_pins M9
+
+# ABSTRACT
+# Views of the routed top for chip integration
+set abstract_source 6_final
+
+# CLOCK TREE
+# Clock wires are estimated on M5; the tree is built of strong buffers and balances the top's
+# registers against the engines' own insertion delay, which their views state.
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx12f_ASAP7_75t_R}
+set clock_max_skew 30
+
+# REPAIR
+# Setup keeps 10 ps in hand for extraction, hold 10 ps for the flat timing across the engines.
+set setup_margin 10
+set hold_margin 10
+
+# ROUTE
+# Global routing keeps a quarter of each layer's tracks free, as the kit's own setting does. Detailed
+# routing starts only within 20 ps of the clock, and stops after 30 minutes if it does not converge.
+set layer_adjustment 0.25
+set route_slack_limit 20
+set route_iterations 64
+set route_time_limit 1800
+
+# FILL
+# Each threshold flavour fills the gaps beside its own cells.
+set fill_cells {}
+foreach flavour {R L SL} {
+  lappend fill_cells FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour
+}

@@ -7,9 +7,11 @@ read_kit $corner
 read_db $build/$abstract_source.odb
 # Without port drivers, which write_timing_model would count into every arc, and with scan_en free
 set ::sdc_view 1
+set ::clock_tree_built 1
 read_constraints func
 set_layers_and_rc
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $build/$abstract_source.spef
 
 # Timing of one corner a session, and the LEF once
 write_timing_model -library_name ${block}_$corner $build/abstract/${block}_$corner.lib
