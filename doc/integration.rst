@@ -1,0 +1,82 @@
+Integration notes
+=================
+
+These notes are for the chip team that places the sorter. The ports and their behaviour are in
+the interface specification; here we give what the chip needs around the block.
+
+Views
+-----
+
+``make handoff`` writes the hand-off views of both levels into ``build/handoff/``: GDS (the top
+merged with the engine), LEF, Liberty for the slow, typical and fast corners, the final netlist,
+SPEF for each corner and the SDC of both modes. The sorter is delivered as one hard block; the
+engine views are included for flat analysis.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Modes
+   * - ``clk``
+     - 853 ps (1171.875 MHz), three times the 25GbE feed word clock
+     - chip PLL, south pin
+     - ``func``; 10 ns in ``shift``
+   * - ``ring_clk``
+     - 10 ns (100 MHz), asynchronous to ``clk``
+     - chip register ring
+     - ``func`` and ``shift``
+
+Setup is signed off at SS, 0.63 V, 100 C with 5% OCV and 25 ps of uncertainty; hold at SS and
+FF with 8 ps. The block contains its own clock trees. The chip delivers ``clk`` at the south pin
+with no further balancing; the port budgets below count from the mean clock arrival at the
+block's port registers.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Side
+     - Budget outside the block
+     - Reason
+   * - ``ev*_valid``, ``ev*_data``, ``ev*_ready``
+     - west
+     - 340 ps input delay, 340 ps output delay
+     - the level tracker abuts the west edge
+   * - ``up*_valid``, ``up*_data``, ``up*_ready``
+     - east
+     - 430 ps output delay, 430 ps input delay
+     - the trigger block sits beyond a channel
+   * - ring and scan pins
+     - south
+     - 4.5 ns on their 10 ns clocks
+     - slow control interfaces
+   * - ``rst_n``, ``ring_rst_n``
+     - south
+     - asynchronous
+     - each is synchronized inside every level
+
+Resets
+------
+
+Both resets are asynchronous and active low. The chip holds ``rst_n`` low for at least four
+``clk`` cycles and ``ring_rst_n`` for at least four ``ring_clk`` cycles, with the clocks running.
+After ``rst_n`` rises, the block sweeps its memories and raises ``ev*_ready`` within 300 cycles.
+The ring controller starts its first frame at the fourth ``ring_clk`` edge after ``ring_rst_n``
+rises or later.
+
+Test
+----
+
+Full scan with 65 chains: ``scan_in[59:0]``/``scan_out[59:0]`` are the engines' ``clk`` chains (ten
+an engine), 60 to 63 the top's ``clk`` chains, and 64 the ``ring_clk`` chain through the top and
+all engines. In ``shift`` both clocks run at 10 ns with ``scan_en`` and ``test_mode`` high and
+``rst_n`` and ``ring_rst_n`` held high. The reset synchronizers' flops have an asynchronous reset
+and no scan twin in the kit, so they are outside the chains.
