@@ -26,7 +26,7 @@ and the test or run that covers it. The status column says what has been run.
      - Assertion in ``sram_sp`` that a read and a write never share an edge; bench runs with issue
        gaps 2 to 6 on one pipeline; isolated events to all engines in even and odd cycles with
        ``latency_spread_cycles`` = 0.
-     - open
+     - bench case passes (commit 6d4e43f)
    * - DR-2
      - A reset sweep of the position tables alone leaves stale free counts in the node macros, so
        a later add reads garbage at level 3.
@@ -34,7 +34,7 @@ and the test or run that covers it. The status column says what has been run.
      - The sweep also writes every node word as empty, 256 cycles, before ``ev*_ready`` rises.
      - Core reset in mid-traffic, then adds and deletes against the model; gate simulation from
        random starts; four-state simulation with no X on ``up*_data`` after eight adds.
-     - open
+     - bench case passes (commit 6d4e43f)
    * - DR-3
      - With equal prices a displaced node passes a tied child and moves two levels in one add, so
        a later delete looks in the wrong place.
@@ -42,7 +42,7 @@ and the test or run that covers it. The status column says what has been run.
      - Once a node is displaced, every following level swaps, ties included.
      - Case root 100 slot 1, child 100 slot 2, add 101, in both revisions; random back-to-back runs
        on one book from three prices.
-     - open
+     - bench case passes (commit 6d4e43f)
    * - DR-4
      - A delete right behind the add of its slot finds the slot in no flop level or table, and a
        node moved by a stage whose table write has not landed is invisible.
@@ -51,20 +51,20 @@ and the test or run that covers it. The status column says what has been run.
        tables; the delete then tracks its target from the reports of every older operation.
      - Add and delete of one slot at gaps 2 to 12; add, add, delete of the displaced node at gaps
        2, 4 and 6.
-     - open
+     - bench case passes (commit 6d4e43f)
    * - DR-5
      - A delete waiting for a credit on one lane is overtaken by an add of the same slot on the
        other lane.
      - serious
      - An event never passes an older event bound for the same pipeline.
      - Burst with add and delete pairs of one slot split across the lanes under a credit stall.
-     - open
+     - bench case passes (commit 6d4e43f)
    * - DR-6
      - A registered ``ready`` with a one-entry lane register accepts one event more than it holds.
      - serious
      - Two-entry lane buffer; ``ready`` is high when at most one entry is held after the edge.
      - ``valid`` held high into a full pipeline; accepted events counted against applied ones.
-     - open
+     - bench case passes (commit 6d4e43f)
    * - DR-7
      - A combinational stall from ``up*_ready`` must cross the die in one cycle (about 425 ps
        against 398).
@@ -72,33 +72,33 @@ and the test or run that covers it. The status column says what has been run.
      - Every merge stage is a two-entry elastic buffer with a registered ready.
      - Top-row engines streaming while ``up0_ready`` drops for random single cycles, with an update
        count; timing report from ``up*_ready``.
-     - open
+     - bench case passes (commit 6d4e43f)
    * - DR-8
      - Deleting the last level leaves the root's fields unchanged and sends no update; clearing them
        hides a later add of (0, 0, outright).
      - serious
      - The root compare includes the empty flag, and the update carries it.
      - Add and delete one level; reset, then add (0, 0, outright): empty flags clear, set, clear.
-     - open
+     - bench case passes (commit 6d4e43f)
    * - DR-9
      - An event for an unserved instrument waits for a credit that never comes and blocks its
        lane.
      - minor
      - Rejected at the west dispatch and counted.
      - Events to instruments 96 and 127 followed by normal traffic on the same lane.
-     - open
+     - bench case passes (commit 6d4e43f)
    * - DR-10
      - With fixed priority at a merge stage, a stream from column 0 starves engine 1.
      - minor
      - A merge stage alternates between chain and own engine when both hold an update.
      - That traffic, with a bound on the longest wait of an update.
-     - open
+     - bench case passes (commit 6d4e43f)
    * - DR-11
      - Eight chains of 1,300 flops hold fewer flops than an engine has.
      - minor
      - Ten ``clk`` chains an engine, 65 chains in all, at most 1,300 flops each.
      - The CI floorplan script counts flops per chain on the scan-inserted netlist.
-     - open
+     - chains of 1,247 to 1,248 flops (check-scan)
    * - R2-1
      - Lane 0's head waits for a credit; behind it lane 0 accepts an add of slot 7 for a book in
        another pipeline, and a cycle later lane 1 accepts the delete of slot 7. Ordering only the
@@ -107,7 +107,7 @@ and the test or run that covers it. The status column says what has been run.
      - A head is held while the other lane holds an older event for the same pipeline, at its
        head or second.
      - The case itself, directed, against the model.
-     - open
+     - bench case passes (commit 6d4e43f)
    * - R2-2
      - A delete follows only the operation just ahead, but an older operation can still move its
        target after the lookup.
@@ -116,11 +116,11 @@ and the test or run that covers it. The status column says what has been run.
        passing tokens included, above the floor of the youngest older delete of the same slot.
      - A book of 40 levels; add X, add, delete X at cycles 0, 2 and 4 with X worse than the nodes
        it meets.
-     - open
+     - bench case passes (commit 6d4e43f)
    * - R2-3
      - A ring reset alone changes control registers that the core reads as static.
      - serious
      - No register that the core uses is in the ring domain. Registers live in the ``clk`` domain
        and are reached through the handshake, whose request data registers are not reset.
      - Ring reset alone during traffic and during a ring write; sorting and counters unchanged.
-     - open
+     - bench case passes (commit 6d4e43f)
