@@ -73,7 +73,8 @@
       "tests/cases/dr09_unserved.txt",
       "tests/cases/dr10_merge_fairness.txt",
       "tests/cases/ordering.txt",
-      "tests/cases/full_book.txt"
+      "tests/cases/full_book.txt",
+      "tests/cases/tracking.txt"
     ],
     "timescale": "1ns/1ps",
     "plusargs": [

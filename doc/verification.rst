@@ -161,7 +161,7 @@ The cases are text files in tests/cases, listed in ``cases.txt`` and run in that
 queues an event on a lane as soon as possible, at an edge of the case, or a number of cycles after
 the transfer of the event before (``+0`` is the same edge on the other lane); other commands fill
 a book, add and delete one slot at a range of gaps, toggle a slot so that every event moves a best
-level, reset, stall the east edge, reset the ring, run random traffic, read or clear one counter
+level, sink an add under a root that is then deleted, push a node down and delete it, drain a book, reset, stall the east edge, reset the ring, run random traffic, read or clear one counter
 (``ring read|write NODE REGISTER``) and read all counters. A case
 begins when the sorter is quiet. The run reports the cases in which an event was transferred later
 than planned because a lane was not ready.
@@ -224,6 +224,16 @@ than planned because a lane was not ready.
        add at 62 levels; the full-book and duplicate counters read through the ring. Writes to
        node 7 (registers 1 and 4) clear no counter, and a write to node 5 clears its own.
      - Interface, Outcome of an event (full before duplicate) and Register ring (node 7)
+   * - ``tracking.txt``
+     - In one book of every pipeline (20 levels under a root of slot 0), an add priced worst of all
+       takes each slot one bit away from the root's and sinks to the bottom, and the root is deleted
+       3 to 6 cycles after it, so that the delete meets the add's reports from levels 3 and 4 at
+       level 0. In another book of every pipeline (40 levels), an add priced best of all pushes its
+       path one level down, and the node pushed from level 2, 3 or 4 is deleted 4 to 10 cycles later,
+       while its move is only in the move reports or just landing in the position tables; at gaps 4
+       to 6 also 12 cycles after a delete and re-add of the slot 32 apart. Every book is drained
+       best level first.
+     - Specification, Lookup, Move reports and Tracking
 
 Results
 -------
@@ -246,7 +256,8 @@ the cases run again in the four-state simulator.
        992 in 1,983)
    * - ``+test=cases``
      - pass
-     - 42,706 cycles; also passes in the four-state simulator (42,741 cycles there)
+     - 68,696 cycles. Before ``tracking.txt`` was added (42,706 cycles) the run also passed in the
+       four-state simulator (42,741 cycles there); it has not been run there since.
    * - ``+test=random +seed=1`` to ``3``
      - pass
      - 20,631, 20,877 and 20,607 cycles
@@ -264,7 +275,7 @@ the cases run again in the four-state simulator.
      - 54,124 cycles; one read brought the value from before a core reset, decided within three
        ring edges of ``rst_n`` falling
 
-The ten runs take about 31 s of processor time together.
+The ten runs take about 37 s of processor time together (Verilator 5.046, one run at a time).
 
 Each new check was seen to fail once on a bad input: the controller's first frame at the third
 edge after a ring reset (frames lost), an early frame at the fourth edge (answered), a read
@@ -276,32 +287,48 @@ run, duplicate counts off by one in the random run).
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
-The sign-off command's coverage check, over all ten runs, reached 100% of lines (792 of 792) and
-100% of branches (313 of 313) of the RTL, against a goal of 90% each. Nothing is excluded.
+The sign-off command's coverage check, over all ten runs with ``tracking.txt`` in the cases run,
+reached 100% of lines (792 of 792) and 100% of branches (313 of 313) of the RTL, against a goal of
+90% each. Nothing is excluded.
 
-The mutant check of the sign-off command (default draw) caught 27 of 30 mutants over all modules
-(90%, at least 85% asked) and 18 of 20 in control logic (90%, at least 70% asked). One mutant of each
+The mutant check of the sign-off command (default draw, run with ``tracking.txt`` in the cases run)
+caught 28 of 30 mutants over all modules (93%, at least 85% asked) and 18 of 20 in control logic
+(90%, at least 70% asked). Before ``tracking.txt`` the same draw caught 27 of 30 and 18 of 20. One mutant of each
 draw was proved to change no output. The first draw of this bench caught 25 of 30. The survivors
 then were a publisher that misses an empty flag change (now caught by the every-pipeline case of
 ``dr08_empty_flag.txt``) and a pull-up price bit at level 4 (now caught by the draining of the
-churn phase of the random runs). Five mutants still survive:
+churn phase of the random runs). Of the five survivors of the second bench, one is now caught:
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Status
-   * - ``move_history``: the no-floor term inverted in the match of one- and two-cycle-old reports
-       (engine 0 ask)
-     - Survives. A delete must look up its slot from a report two or three cycles old while the
-       sequence numbers fall in the half that the fault changes. Not yet aimed at.
-   * - ``sorter_pkg`` report match: bit 1 of the slot of one level 3 report inverted, as level 0
-       tracks a delete (engine 3 bid)
-     - Survives. It needs a delete issued four cycles after an operation that moves its target at
-       level 3. The same fault in every instance is caught by the random run. Not yet aimed at.
-   * - ``heap_entry``: bit 5 of the slot of one entry of the delete history stuck at 0 (engine 3 bid)
-     - Survives. It needs deletes of slots ``s + 32`` and ``s`` within 16 cycles with the second
-       one's target still moving. The churn phase makes such pairs, but not yet in that entry.
+   * - ``sorter_pkg`` report match: bit 1 of the slot of the level 4 stage's move report inverted, as
+       level 0 tracks a delete (engine 3 bid)
+     - Caught by ``tracking.txt`` (case ``tracking_sinking_add``): an add of slot 2 passing level 4
+       five cycles before the delete of the root, slot 0, makes level 0 retarget that delete, so the
+       root's update never comes. Checked on the mutated design of the default draw.
+   * - ``move_history``: the floor term inverted in the match of one report only, the node that an
+       add displaces at level 4, in the copy one cycle old (engine 0 ask)
+     - Survives, and we find no input that shows it. Without a floor the fault can only miss that
+       report, but the same add reports the same node at its level 5 position one cycle later, with
+       the same sequence number, and that report is matched directly and takes precedence. With a
+       floor the fault can only accept the report of an add that is not younger than the floor. The
+       slot must then have been deleted (the floor) and added again between that add and the delete,
+       and the delete issued exactly seven cycles after the add. Three issues in seven cycles need
+       gaps of 2, 2 and 3, and a gap of three is never issued. Reasoned, not proved.
+   * - ``heap_entry``: bit 5 of the slot of floor entry 8 stuck at 0, which also reaches entries 9
+       to 14 (engine 3 bid)
+     - Survives, and we find no input that shows it. The fault changes only floors found in
+       entries 8 to 14, which are deletes issued 10 to 16 cycles before the delete that looks up. A
+       floor only hides reports of operations that are not younger than it. Such an operation was
+       issued 10 or more cycles before that delete and made its last report at level 5, five cycles
+       after its own issue, so none of its reports is among the three cycles of reports that the
+       lookup reads, nor among those that the delete tracks after its issue. A wrong or a lost floor
+       in these entries therefore changes no target. ``tracking_pushed_node`` runs the case that the
+       fault needs (a delete and re-add of the slot 32 apart 12 cycles before the delete of a moving
+       node) in every pipeline, and the mutant passes it. Reasoned, not proved.
    * - ``macro_level_control``: the sweep left out of the level 5 table's write enable (engine 1 ask)
      - Survives. We find no input that shows it: the lookup takes level 5 last, and a slot whose
        node stands at level 5 has had its entry written when it got there. Reasoned, not proved.
@@ -312,7 +339,8 @@ churn phase of the random runs). Five mutants still survive:
 Open points
 -----------
 
-- The three survivors above that an input can reach still need better tests.
+- Four survivors above are reasoned unreachable, not proved. By the same reasoning the floor
+  entries 8 to 14 of the entry never change a target.
 - ``A counter clear and an event in the same cycle leave the counter at zero`` (interface
   specification, Register ring) is not aimed at: the cycle in which a clear reaches the core
   cannot be placed from the ports. The saturation of a counter at 65535 is not run either.

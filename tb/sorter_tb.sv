@@ -1268,29 +1268,115 @@ module sorter_tb;
         while (lane_queue[lane].size() > 6) @(cycle_done);
       end
 
-      // drain, best level first
-      quiet();
-      begin
-        int prices [$];
-        int slots [$];
-        for (int position = 1; position < POSITIONS; position++) begin
-          if (!model.is_empty(book, position)) begin
-            int index;
-            index = 0;
-            while (index < prices.size() && (side ? prices[index] <= model.price[book][position]
-                                                   : prices[index] >= model.price[book][position])) index++;
-            prices.insert(index, model.price[book][position]);
-            slots.insert(index, model.slot[book][position]);
-          end
-        end
-        foreach (slots[index]) begin
-          void'(push_event(0, event_word(1'b1, side, instrument, slots[index], 0, 1'b0)));
-          while (lane_queue[0].size() > 6) @(cycle_done);
-        end
-      end
+      drain_book(0, side, instrument);
       quiet();
       gen_sync();
     end
+  endtask
+
+  // Delete every level of a book, best level first, so that every node it held becomes the root and is published
+  task automatic drain_book(int lane, bit side, int instrument);
+    int book;
+    int prices [$];
+    int slots [$];
+    book = book_of(instrument, side);
+    quiet();
+    for (int position = 1; position < POSITIONS; position++) begin
+      if (!model.is_empty(book, position)) begin
+        int index;
+        index = 0;
+        while (index < prices.size() && (side ? prices[index] <= model.price[book][position]
+                                               : prices[index] >= model.price[book][position])) index++;
+        prices.insert(index, model.price[book][position]);
+        slots.insert(index, model.slot[book][position]);
+      end
+    end
+    foreach (slots[index]) begin
+      void'(push_event(lane, event_word(1'b1, side, instrument, slots[index], 0, 1'b0)));
+      while (lane_queue[lane].size() > 6) @(cycle_done);
+    end
+  endtask
+
+  // Position that an add reaches at a level when it is steered by the model's free counts
+  function automatic int path_position(book_model heap, int book, int level);
+    int position;
+    position = 1;
+    for (int step = 0; step < level; step++) begin
+      position = (heap.free_count[book][2 * position + 1] > heap.free_count[book][2 * position]) ? 2 * position + 1 : 2 * position;
+    end
+    return position;
+  endfunction
+
+  // An add priced worst of all sinks through a book of 15 levels or more, and the root is deleted GAP cycles
+  // after it, when the add's reports from levels 3 and 4 reach the delete at level 0. The add takes each slot
+  // one bit away from the root's in turn. Then the root is added again and the sunk slot deleted.
+  task automatic sink_under_root(int lane, bit side, int instrument, int gap);
+    int book;
+    int root_slot;
+    int root_price;
+    bit root_implied;
+    book = book_of(instrument, side);
+    for (int bit_number = 0; bit_number < 6; bit_number++) begin
+      int other;
+      quiet(16);
+      root_slot = model.slot[book][1];
+      root_price = model.price[book][1];
+      root_implied = model.implied[book][1];
+      other = root_slot ^ (1 << bit_number);
+      if (model.levels[book] < 15) begin
+        fail($sformatf("sink_under_root: book %0d holds only %0d levels", book, model.levels[book]));
+        return;
+      end
+      if (other == 63 || model.present[book][other]) continue;
+      void'(push_event(lane, event_word(1'b0, side, instrument, other, side ? 32767 : 0, 1'b0)));
+      void'(push_event(lane, event_word(1'b1, side, instrument, root_slot, 0, 1'b0), -1, last_tag, gap));
+      void'(push_event(lane, event_word(1'b0, side, instrument, root_slot, root_price, root_implied), -1, last_tag, 4));
+      void'(push_event(lane, event_word(1'b1, side, instrument, other, 0, 1'b0), -1, last_tag, 4));
+    end
+  endtask
+
+  // An add priced best of all moves every node on its path one level down. The node that it pushes down from
+  // LEVEL is deleted GAP cycles after it, while that move is still only in the move reports or just landing
+  // in the position tables. With a helper, the pushed node's slot with bit 5 inverted is deleted and added
+  // again first, so that the delete follows a delete of a slot 32 apart, or of its own slot, by 12 or 13 cycles.
+  task automatic push_down(int lane, bit side, int instrument, int level, int gap, bit helper);
+    book_model ahead;
+    int book;
+    int position;
+    int helper_slot;
+    int pusher_slot;
+    int pusher_price;
+    int lead;
+    logic [63:0] word;
+    quiet(16);
+    book = book_of(instrument, side);
+    ahead = new model;
+    position = path_position(ahead, book, level);
+    if (ahead.levels[book] < 32 || ahead.levels[book] > 60 || ahead.is_empty(book, position)) begin
+      fail($sformatf("push_down: book %0d holds %0d levels, or none at level %0d of the path", book, ahead.levels[book], level));
+      return;
+    end
+    helper_slot = ahead.slot[book][position] ^ 32;
+    lead = -1;
+    if (helper && helper_slot != 63 && ahead.present[book][helper_slot]) begin
+      int helper_position;
+      helper_position = ahead.find_slot(book, helper_slot);
+      word = event_word(1'b1, side, instrument, helper_slot, 0, 1'b0);
+      void'(ahead.apply(word, lane));
+      void'(push_event(lane, word));
+      word = event_word(1'b0, side, instrument, helper_slot, model.price[book][helper_position], model.implied[book][helper_position]);
+      void'(ahead.apply(word, lane));
+      void'(push_event(lane, word, -1, last_tag, 2));
+      // an issue gap of three would be stretched to four in the entry
+      lead = (10 - gap == 3) ? 4 : 10 - gap;
+      position = path_position(ahead, book, level);
+      if (ahead.is_empty(book, position)) return;
+    end
+    pusher_slot = random_below(63);
+    while (ahead.present[book][pusher_slot]) pusher_slot = (pusher_slot + 1) % 63;
+    pusher_price = side ? ahead.price[book][1] - 1 : ahead.price[book][1] + 1;
+    void'(push_event(lane, event_word(1'b0, side, instrument, pusher_slot, pusher_price, 1'b0), -1, (lead > 0) ? last_tag : -1, lead));
+    void'(push_event(lane, event_word(1'b1, side, instrument, ahead.slot[book][position], 0, 1'b0), -1, last_tag, gap));
   endtask
 
   task automatic test_random();
@@ -1808,6 +1894,42 @@ module sorter_tb;
                                                     slot, price, flag_text == "imp")));
           end
         end
+      end
+      "sinkroot": begin
+        // sinkroot LANE SIDE INSTRUMENT FIRST_GAP LAST_GAP
+        int first_gap;
+        int last_gap;
+        count = $sscanf(line, "%s %d %s %d %d %d", command, lane, side_text, instrument, first_gap, last_gap);
+        if (count != 6) begin
+          fail($sformatf("%s: cannot read sinkroot line", where));
+          return;
+        end
+        for (int pair_gap = first_gap; pair_gap <= last_gap; pair_gap++) begin
+          sink_under_root(lane, parse_side(side_text), instrument, pair_gap);
+        end
+      end
+      "pushdown": begin
+        // pushdown LANE SIDE INSTRUMENT FIRST_GAP LAST_GAP HELPER_LAST_GAP: levels 2 to 4, at every gap, and
+        // with a helper up to its own last gap
+        int first_gap;
+        int last_gap;
+        int helper_last_gap;
+        count = $sscanf(line, "%s %d %s %d %d %d %d", command, lane, side_text, instrument, first_gap, last_gap, helper_last_gap);
+        if (count != 7) begin
+          fail($sformatf("%s: cannot read pushdown line", where));
+          return;
+        end
+        for (int level = 2; level <= 4; level++) begin
+          for (int pair_gap = first_gap; pair_gap <= last_gap; pair_gap++) begin
+            push_down(lane, parse_side(side_text), instrument, level, pair_gap, 1'b0);
+            if (pair_gap <= helper_last_gap) push_down(lane, parse_side(side_text), instrument, level, pair_gap, 1'b1);
+          end
+        end
+      end
+      "drain": begin
+        // drain LANE SIDE INSTRUMENT
+        count = $sscanf(line, "%s %d %s %d", command, lane, side_text, instrument);
+        drain_book(lane, parse_side(side_text), instrument);
       end
       "upready": begin
         count = $sscanf(line, "%s %d %s %d", command, lane, op_text, number);
