@@ -21,7 +21,7 @@ module engine import sorter_pkg::*; (
   output logic [7:0] ring_out_data
 );
 
-  localparam int EVENT_PAYLOAD_BITS = ENGINE_EVENT_BITS - 1;
+  localparam int EVENT_FIELD_BITS = ENGINE_EVENT_BITS - 3;   // instrument, slot, price and implied flag
   localparam int COUNTERS = 6;
 
   // Engines are identical, so an engine's node answers by its place in the ring. The top node adds
@@ -33,7 +33,8 @@ module engine import sorter_pkg::*; (
   logic core_reset_n;
   logic ring_reset_n;
   engine_event_t [1:0] arriving;
-  logic [1:0][EVENT_PAYLOAD_BITS-1:0] event_payload;
+  op_t [1:0] event_op;
+  logic [1:0][EVENT_FIELD_BITS-1:0] event_fields;
   logic [1:0] bid_valid;
   logic [1:0] ask_valid;
   engine_event_t [1:0] bid_push;
@@ -79,9 +80,11 @@ module engine import sorter_pkg::*; (
   assign arriving[0] = in_event0;
   assign arriving[1] = in_event1;
 
+  // The side steers the event to its pipeline and is not held.
   always_ff @(posedge clk) begin
     for (int i = 0; i < 2; i++) begin
-      event_payload[i] <= arriving[i][EVENT_PAYLOAD_BITS-1:0];
+      event_op[i] <= arriving[i].op;
+      event_fields[i] <= arriving[i][EVENT_FIELD_BITS-1:0];
     end
   end
 
@@ -94,8 +97,8 @@ module engine import sorter_pkg::*; (
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      bid_push[i] = {bid_valid[i], event_payload[i]};
-      ask_push[i] = {ask_valid[i], event_payload[i]};
+      bid_push[i] = {bid_valid[i], event_op[i], SIDE_BID, event_fields[i]};
+      ask_push[i] = {ask_valid[i], event_op[i], SIDE_ASK, event_fields[i]};
     end
   end
 

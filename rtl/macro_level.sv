@@ -72,6 +72,7 @@ module macro_level import sorter_pkg::*; #(
   // A word holds the left node in bits 27:0 and the right node in bits 55:28; bits 63:56 are zero.
   sram_sp #(.WORDS(1 << ADDRESS_BITS), .BITS(64)) u_nodes (
     .clk(clk),
+    .rst_n(rst_n),
     .read(node_read),
     .write(node_write_left || node_write_right),
     .address(node_address),

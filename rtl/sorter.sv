@@ -170,7 +170,15 @@ module sorter import sorter_pkg::*; (
   logic [ENGINES:0][7:0] ring_data;
   logic [ENGINES:0] ring_scan;                            // ring_clk chain, top first
 
-  assign ring_scan[0] = scan_in[RING_CHAIN];
+  logic [ENGINES-1:0][ENGINE_CLK_CHAINS-1:0] engine_scan_in;
+  logic [ENGINES-1:0][ENGINE_CLK_CHAINS-1:0] engine_scan_out;
+
+  // The engines' chain ends are held low outside shift, so that their timing views, which cannot see
+  // the engines' own gates, show no path between the scan ports and clk at its functional period.
+  // Layout puts the top's ring_clk flops ahead of the ring chain's gate.
+  assign engine_scan_in = scan_in[ENGINES*ENGINE_CLK_CHAINS-1:0] & {(ENGINES*ENGINE_CLK_CHAINS){scan_en}};
+  assign scan_out[ENGINES*ENGINE_CLK_CHAINS-1:0] = engine_scan_out & {(ENGINES*ENGINE_CLK_CHAINS){scan_en}};
+  assign ring_scan[0] = scan_in[RING_CHAIN] & scan_en;
   assign scan_out[RING_CHAIN] = ring_scan[ENGINES];
 
   // The top's own clk chains are stitched in layout
@@ -183,8 +191,8 @@ module sorter import sorter_pkg::*; (
     .ring_rst_n(ring_rst_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in({ring_scan[0], scan_in[0*ENGINE_CLK_CHAINS +: ENGINE_CLK_CHAINS]}),
-    .scan_out({ring_scan[1], scan_out[0*ENGINE_CLK_CHAINS +: ENGINE_CLK_CHAINS]}),
+    .scan_in({ring_scan[0], engine_scan_in[0]}),
+    .scan_out({ring_scan[1], engine_scan_out[0]}),
     .in_event0(engine_event0[0]),
     .in_event1(engine_event1[0]),
     .credit(engine_credit[0]),
@@ -205,8 +213,8 @@ module sorter import sorter_pkg::*; (
     .ring_rst_n(ring_rst_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in({ring_scan[1], scan_in[1*ENGINE_CLK_CHAINS +: ENGINE_CLK_CHAINS]}),
-    .scan_out({ring_scan[2], scan_out[1*ENGINE_CLK_CHAINS +: ENGINE_CLK_CHAINS]}),
+    .scan_in({ring_scan[1], engine_scan_in[1]}),
+    .scan_out({ring_scan[2], engine_scan_out[1]}),
     .in_event0(engine_event0[1]),
     .in_event1(engine_event1[1]),
     .credit(engine_credit[1]),
@@ -227,8 +235,8 @@ module sorter import sorter_pkg::*; (
     .ring_rst_n(ring_rst_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in({ring_scan[2], scan_in[2*ENGINE_CLK_CHAINS +: ENGINE_CLK_CHAINS]}),
-    .scan_out({ring_scan[3], scan_out[2*ENGINE_CLK_CHAINS +: ENGINE_CLK_CHAINS]}),
+    .scan_in({ring_scan[2], engine_scan_in[2]}),
+    .scan_out({ring_scan[3], engine_scan_out[2]}),
     .in_event0(engine_event0[2]),
     .in_event1(engine_event1[2]),
     .credit(engine_credit[2]),
@@ -249,8 +257,8 @@ module sorter import sorter_pkg::*; (
     .ring_rst_n(ring_rst_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in({ring_scan[3], scan_in[3*ENGINE_CLK_CHAINS +: ENGINE_CLK_CHAINS]}),
-    .scan_out({ring_scan[4], scan_out[3*ENGINE_CLK_CHAINS +: ENGINE_CLK_CHAINS]}),
+    .scan_in({ring_scan[3], engine_scan_in[3]}),
+    .scan_out({ring_scan[4], engine_scan_out[3]}),
     .in_event0(engine_event0[3]),
     .in_event1(engine_event1[3]),
     .credit(engine_credit[3]),
@@ -271,8 +279,8 @@ module sorter import sorter_pkg::*; (
     .ring_rst_n(ring_rst_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in({ring_scan[4], scan_in[4*ENGINE_CLK_CHAINS +: ENGINE_CLK_CHAINS]}),
-    .scan_out({ring_scan[5], scan_out[4*ENGINE_CLK_CHAINS +: ENGINE_CLK_CHAINS]}),
+    .scan_in({ring_scan[4], engine_scan_in[4]}),
+    .scan_out({ring_scan[5], engine_scan_out[4]}),
     .in_event0(engine_event0[4]),
     .in_event1(engine_event1[4]),
     .credit(engine_credit[4]),
@@ -293,8 +301,8 @@ module sorter import sorter_pkg::*; (
     .ring_rst_n(ring_rst_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in({ring_scan[5], scan_in[5*ENGINE_CLK_CHAINS +: ENGINE_CLK_CHAINS]}),
-    .scan_out({ring_scan[6], scan_out[5*ENGINE_CLK_CHAINS +: ENGINE_CLK_CHAINS]}),
+    .scan_in({ring_scan[5], engine_scan_in[5]}),
+    .scan_out({ring_scan[6], engine_scan_out[5]}),
     .in_event0(engine_event0[5]),
     .in_event1(engine_event1[5]),
     .credit(engine_credit[5]),

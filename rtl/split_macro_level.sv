@@ -72,6 +72,7 @@ module split_macro_level import sorter_pkg::*; #(
   // An operation changes one child of a pair, so only that child's macro is written.
   sram_sp #(.WORDS(1 << ADDRESS_BITS), .BITS(28)) u_nodes_left (
     .clk(clk),
+    .rst_n(rst_n),
     .read(node_read),
     .write(node_write_left),
     .address(node_address),
@@ -81,6 +82,7 @@ module split_macro_level import sorter_pkg::*; #(
 
   sram_sp #(.WORDS(1 << ADDRESS_BITS), .BITS(28)) u_nodes_right (
     .clk(clk),
+    .rst_n(rst_n),
     .read(node_read),
     .write(node_write_right),
     .address(node_address),

@@ -4,6 +4,7 @@ module sram_sp #(
   parameter int BITS = 64
 ) (
   input  logic clk,
+  input  logic rst_n,                               // for the schedule check alone
   input  logic read,
   input  logic write,
   input  logic [$clog2(WORDS)-1:0] address,
@@ -15,8 +16,9 @@ module sram_sp #(
 
   assign enable = read | write;
 
-  // The macro has one port, so a read and a write in one cycle is a schedule fault.
-  read_write_exclusive: assert property (@(posedge clk) !(read === 1'b1 && write === 1'b1));
+  // The macro has one port, so a read and a write in one cycle is a schedule fault. The start state
+  // before reset is arbitrary, so the check waits for reset.
+  read_write_exclusive: assert property (@(posedge clk) disable iff (!rst_n) !(read === 1'b1 && write === 1'b1));
 
   // MACRO
   if (WORDS == 64 && BITS == 28) begin : g_64x28
