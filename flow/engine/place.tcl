@@ -44,6 +44,7 @@ global_connect
 # REPAIR AND LEGALIZATION
 # Every port that switches gets a buffer of its own.
 buffer_ports -inputs -outputs
+buffer_bare_inputs $port_buffer {clk ring_clk}
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

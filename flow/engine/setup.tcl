@@ -71,6 +71,7 @@ set ring_chain 10
 
 # PLACEMENT
 set placement_density 0.70
+set port_buffer BUFx3_ASAP7_75t_R
 
 # SPARES
 # An island beside each macro level stage and two beside the flop levels, with no flops.

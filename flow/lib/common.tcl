@@ -51,6 +51,11 @@ proc set_layers_and_rc {} {
 proc read_constraints {{mode func}} {
   set ::sdc_mode $mode
   read_sdc constraints/$::block.sdc
+  if {$mode eq "func" && [info exists ::flow_output_budgets]} {
+    foreach {patterns budget} $::flow_output_budgets {
+      set_output_delay {*}[at_mean_arrival clk] -max $budget -add_delay [get_ports $patterns]
+    }
+  }
 }
 
 # Opens the database of an earlier stage with the slow corner's views.
@@ -179,4 +184,24 @@ proc repair_shift_hold {margin} {
   repair_timing -hold -hold_margin $margin -hold_missed_only
   read_constraints func
   set_propagated_clock [all_clocks]
+}
+
+# Every input port that switches keeps a buffer of its own beside its pin. Port buffering leaves
+# some ports out, and repair can take a port buffer away again.
+proc buffer_bare_inputs {buffer_master clock_ports} {
+  set block [ord::get_db_block]
+  set added {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set masters [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
+    if {[llength $masters] == 0 || [llength [lsearch -all -not $masters BUF*]] == 0} continue
+    lassign [$bterm getFirstPinLocation] found x y
+    set micron [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $buffer_master -net [$net getName] -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+      -buffer_name port_buffer -net_name port_buffered
+    lappend added [$bterm getName]
+  }
+  puts "ports: [llength $added] input buffers added: $added"
 }

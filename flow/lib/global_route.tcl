@@ -32,6 +32,7 @@ if {[info exists loop_memories]} {
 }
 repair_timing -hold -hold_margin $hold_margin
 repair_shift_hold $hold_margin
+buffer_bare_inputs $port_buffer {clk ring_clk}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_global.timing.rpt

@@ -51,7 +51,6 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 
 # SCAN FLOPS
 swap_scan_flops $scan_map scan_en
-gate_block_chains engine $engine_chains scan_en AND2x2_ASAP7_75t_R
 
 report_design_area
 save_stage 1_floorplan

@@ -38,11 +38,14 @@ set tap_distance 25
 # SCAN
 set scan_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set core_chains {60 61 62 63}
-set engine_chains {0 1 2 3 4 5 6 7 8 9}
 set ring_port scan_in\[64\]
 
 # PLACEMENT
 set placement_density 0.65
+set port_buffer BUFx3_ASAP7_75t_R
+# Flat timing takes the port budgets' reference from the mean of every register, the engines' too,
+# which lies earlier than at the top alone. Repair holds the update outputs 25 ps tighter to cover it.
+set flow_output_budgets {{up0_valid up0_data[*] up1_valid up1_data[*]} 455}
 
 # GRID
 # Followpin rails, M5 and M6 straps in the top's own rows, M7 straps across the engines onto their M6
