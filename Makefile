@@ -242,11 +242,11 @@ route-check-%: build/%/5_2_route.odb
 
 # EQUIVALENCE
 # The routed netlists against the RTL, scan held off. At the top the engines are black boxes on both
-# sides, and scan_in is held low too, since layout gates the engines' chain inputs with scan_en.
+# sides.
 equivalence-engine: build/engine/5_2_route.odb
 	$(call equivalence,engine,build/engine/5_2_route.v,$(ENGINE_RTL),$(MACROS),build/engine/equivalence,scan_en: 0)
 equivalence-sorter: build/sorter/5_2_route.odb
-	$(call equivalence,sorter,build/sorter/5_2_route.v,$(SORTER_RTL),$(MACROS) engine,scan_en: 0$(COMMA) scan_in: 0)
+	$(call equivalence,sorter,build/sorter/5_2_route.v,$(SORTER_RTL),$(MACROS) engine,scan_en: 0)
 
 # HAND-OFF
 # GDS, LEF, Liberty of each corner, netlist, SPEF and SDC of both levels
@@ -290,9 +290,10 @@ signoff: build/engine/6_final.gds build/sorter/6_final.gds handoff
 # to its views, which the top needs), the early checks on each placed level, the routed-level checks,
 # equivalence and the floorplan check. Every step runs; the first failure sets the exit code.
 CI_OUT := build/signoff-ci
+# The top's mutants and coverage are drawn over every module, the engine's too.
 ci-signoff:
-	signoff run signoff/sorter.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(CI_OUT)/sorter
-	signoff run signoff/engine.toml -j $(SIGNOFF_JOBS) --only lock,design --out $(CI_OUT)/engine
+	signoff run signoff/sorter.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/sorter
+	signoff run signoff/engine.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(CI_OUT)/engine
 ci-flow: build/engine/5_2_route.odb build/engine/abstract/engine.lef build/sorter/5_2_route.odb
 ci-early: build/engine/3_place.def build/sorter/3_place.def
 	signoff run signoff/engine.toml -j $(SIGNOFF_JOBS) --early build/engine/3_place.def --out $(CI_OUT)/engine-early
