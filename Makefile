@@ -246,7 +246,7 @@ route-check-%: build/%/5_2_route.odb
 equivalence-engine: build/engine/5_2_route.odb
 	$(call equivalence,engine,build/engine/5_2_route.v,$(ENGINE_RTL),$(MACROS),build/engine/equivalence,scan_en: 0)
 equivalence-sorter: build/sorter/5_2_route.odb
-	$(call equivalence,sorter,build/sorter/5_2_route.v,$(SORTER_RTL),$(MACROS) engine,scan_en: 0)
+	$(call equivalence,sorter,build/sorter/5_2_route.v,$(SORTER_RTL),$(MACROS) engine,build/sorter/equivalence,scan_en: 0)
 
 # HAND-OFF
 # GDS, LEF, Liberty of each corner, netlist, SPEF and SDC of both levels
@@ -272,10 +272,12 @@ handoff: build/engine/6_final.gds build/engine/abstract/engine.lef build/sorter/
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_JOBS ?= 8
 PROJECT_CHECKS ?= checks
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_FLAGS ?=
 signoff-engine: build/engine/6_final.gds
-	signoff run signoff/engine.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/engine
+	signoff run signoff/engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/engine
 signoff-sorter: build/sorter/6_final.gds
-	signoff run signoff/sorter.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/sorter -D engine_report=$(SIGNOFF_OUT)/engine/report.json
+	signoff run signoff/sorter.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/sorter -D engine_report=$(SIGNOFF_OUT)/engine/report.json
 project-checks:
 	$(MAKE) --no-print-directory $(PROJECT_CHECKS)
 signoff: build/engine/6_final.gds build/sorter/6_final.gds handoff

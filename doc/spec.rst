@@ -403,3 +403,15 @@ Sorter: aspect ratio 2.4:1, routed on M2 to M7. The engines stand in two rows of
 bottom row mirrored so that all engine pins face the spine channel between the rows. Channels
 between engines are at most 12 um wide. The west column holds the lanes and the dispatch, the
 east column the final merge and the update lane registers.
+
+Die outlines
+------------
+
+The engine's die is 164.43 x 109.62 um. Its core, 1.08 um inside the die edge, was sized so that the
+synthesized cells and the 14 macros fill 62% of it, and the outline was then rounded to the site and
+row grid (1.500:1, 61.9% measured on the placed engine by the floorplan check).
+
+The sorter's die is 559.872 x 233.28 um. Its height is two engines, the 11.88 um spine channel
+between the rows and the two 1.08 um core margins. The width is 2.4 times the height, which holds
+three engines, two 11.88 um channels between them, the 21.06 um west lane column and about 19.6 um
+for the east merge column.
