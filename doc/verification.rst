@@ -73,12 +73,16 @@ The ring controller of the bench starts its first frame after a ring reset at th
 edge of ``ring_clk`` after ``ring_rst_n`` rises (interface specification, Resets), and exactly at
 that edge when an access is waiting, which is the access in the first cycle after the reset.
 
-Both resets are asserted together at their minimum lengths (4 cycles of ``clk``, 4 of ``ring_clk``)
-at the start of every run, so the gate-level runs from random start states begin from the shortest
-legal reset. No output is judged before it. Bench variables are all initialised, stimulus comes from
-the bench's own generator seeded by ``+seed``, and ``ev*_data`` carries random bits while
-``ev*_valid`` is low in the random and reset runs. A watchdog ends a run after 150,000 cycles, or
-after 20 errors.
+Every run begins with both resets high. They fall together at time zero, before the first edge of
+either clock, so the reset synchronizers are asserted at once from any start state, and each reset
+is released after its minimum length (4 cycles of ``clk``, 4 of ``ring_clk``). The gate-level runs
+from random start states therefore begin from the shortest legal reset. A reset that is low from
+time zero has no falling edge, and the synchronizers would then hold their start value up to the
+first clock edge. No output is judged before the core reset is released, except ``ring_out_valid``,
+which is checked low from the first rising edge of ``ring_clk``. Bench variables are all
+initialised, stimulus comes from the bench's own generator seeded by ``+seed``, and ``ev*_data``
+carries random bits while ``ev*_valid`` is low in the random and reset runs. A watchdog ends a run
+after 150,000 cycles, or after 20 errors.
 
 Runs
 ----
@@ -238,8 +242,9 @@ than planned because a lane was not ready.
 Results
 -------
 
-All runs below were made on the RTL of this revision, with the bench built by Verilator 5.046, and
-the cases run again in the four-state simulator.
+All runs below were made on the RTL of this revision through the sign-off command's bench check
+(``signoff run signoff/sorter.toml --only bench``, Verilator 5.046), which passed all 14 of its
+items. The cycle counts are those of that check.
 
 .. list-table::
    :header-rows: 1
@@ -249,33 +254,43 @@ the cases run again in the four-state simulator.
      - Figures and notes
    * - ``+test=workload``
      - pass
-     - ``latency_cycles`` 13, ``latency_spread_cycles`` 0, ``lane_accept_pct`` 100, 9,458 cycles
+     - ``latency_cycles`` 13, ``latency_spread_cycles`` 0, ``lane_accept_pct`` 100, 9,541 cycles
    * - ``+test=burst``
      - pass
      - ``burst_ops_per_100_cycles`` 50 (engine 2 ask 995 operations in 1,989 cycles, engine 3 bid
-       992 in 1,983)
+       994 in 1,987), 10,760 cycles
    * - ``+test=cases``
      - pass
-     - 68,696 cycles. Before ``tracking.txt`` was added (42,706 cycles) the run also passed in the
+     - 68,779 cycles. Before ``tracking.txt`` was added (42,706 cycles) the run also passed in the
        four-state simulator (42,741 cycles there); it has not been run there since.
    * - ``+test=random +seed=1`` to ``3``
      - pass
-     - 20,631, 20,877 and 20,607 cycles
+     - 19,904, 20,478 and 20,443 cycles
    * - ``+test=stall +seed=4``
      - pass
-     - 7,395 cycles
+     - 7,477 cycles
    * - ``+test=reset_core +seed=5``
      - pass
-     - 12,565 cycles
+     - 12,495 cycles
    * - ``+test=reset_ring +seed=6``
      - pass
-     - 16,739 cycles; four frames started one to three edges after a ring reset, all four lost
+     - 16,457 cycles; four frames started one to three edges after a ring reset, all four lost
    * - ``+test=reset_transfer +seed=7``
      - pass
-     - 54,124 cycles; one read brought the value from before a core reset, decided within three
+     - 54,206 cycles; one read brought the value from before a core reset, decided within three
        ring edges of ``rst_n`` falling
 
-The ten runs take about 37 s of processor time together (Verilator 5.046, one run at a time).
+The ten runs took 25.5 s together in that check, four at a time.
+
+We also built the bench as the sign-off command's gate simulation builds it on the RTL
+(``--x-initial unique --x-assign unique``) and ran all ten runs from four start states: all ones
+(``+verilator+rand+reset+1``) and random values with ``+verilator+seed+1``, ``2`` and ``3``
+(``+verilator+rand+reset+2``). All 40 runs ended in ``BENCH PASS``, with no failed assertion of the
+design, and each run counted the same cycles from every start. With the resets held low from time
+zero, as the bench had them before, the stall run failed at the first clock edge from all ones
+(dispatch credit check) and from random seed 1 (read and write in one cycle at a level 4 macro),
+because the design's checks saw synchronizers that still held their start value. The gate-level
+runs of the sign-off command on the netlists have not been made with this bench.
 
 Each new check was seen to fail once on a bad input: the controller's first frame at the third
 edge after a ring reset (frames lost), an early frame at the fourth edge (answered), a read
@@ -286,6 +301,9 @@ run, duplicate counts off by one in the random run).
 
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
+
+Both checks below were run before the resets started high and fell at time zero, and have not been
+run again since.
 
 The sign-off command's coverage check, over all ten runs with ``tracking.txt`` in the cases run,
 reached 100% of lines (792 of 792) and 100% of branches (313 of 313) of the RTL, against a goal of
@@ -343,7 +361,13 @@ Open points
   entries 8 to 14 of the entry never change a target.
 - ``A counter clear and an event in the same cycle leave the counter at zero`` (interface
   specification, Register ring) is not aimed at: the cycle in which a clear reaches the core
-  cannot be placed from the ports. The saturation of a counter at 65535 is not run either.
+  cannot be placed from the ports.
+- The saturation of a counter at 65535 is untested, because it does not fit the time budget of the
+  runs. A case that drove both dispatch reject counters to 65,535 with a reject on each lane in
+  every cycle, held them there through 40 more rejects and cleared one from saturation passed on
+  this RTL, and failed on a copy of the counter that wraps. It made the cases run 137,184 cycles
+  long (the watchdog stops a run at 150,000) and the ten runs took 42 s in the sign-off command's
+  bench check, over the 40 s budget, so the case was left out.
 - Reads decided up to the third ring edge after ``rst_n`` falls may bring the value from before
   the reset. A read buffer that is still full at that edge may by our reading answer at the fourth
   edge when ``rst_n`` falls just before a ring edge. The bench would report that as a failure, but

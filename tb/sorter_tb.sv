@@ -25,8 +25,8 @@ module sorter_tb;
   // CLOCKS, RESETS AND PORTS
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic ring_rst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
 
   logic [1:0] ev_valid = '0;
   logic [1:0] ev_ready;
@@ -450,29 +450,29 @@ module sorter_tb;
   // RESETS
   //==========================================================================
 
-  // Both resets from power-up at their minimum lengths, asserted together
+  // Both resets from power-up, asserted together and each released after its minimum length
   task automatic power_up_reset();
-    rst_n = 1'b0;
-    ring_rst_n = 1'b0;
+    // Both resets start high and fall at time zero, before any clock edge, so that their synchronizers
+    // assert from any start state. The nonblocking assignment lands after every process waits on the edge.
+    rst_n <= 1'b0;
+    ring_rst_n <= 1'b0;
     fork
       begin
-        repeat (CORE_RESET_CYCLES) @(posedge clk);
-        @(negedge clk);
+        repeat (CORE_RESET_CYCLES) @(cycle_done);
+        reset_checks_armed = 1'b1;
+        ready_seen = 2'b00;
+        reset_release_edge = cycle + 1;
+        rst_n = 1'b1;
+        core_release_time = $realtime;
       end
       begin
         repeat (RING_RESET_CYCLES) @(posedge ring_clk);
         #1;
+        ring_rst_n = 1'b1;
+        ring_release_edge = ring_cycle;
+        ring_first_start = -1;
       end
     join
-    @(cycle_done);
-    reset_checks_armed = 1'b1;
-    ready_seen = 2'b00;
-    reset_release_edge = cycle + 1;
-    rst_n = 1'b1;
-    core_release_time = $realtime;
-    ring_rst_n = 1'b1;
-    ring_release_edge = ring_cycle;
-    ring_first_start = -1;
   endtask
 
   // Core reset, asserted at a falling edge of clk, held for a number of rising edges
