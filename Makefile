@@ -41,8 +41,8 @@ FLOW_LIB := flow/lib/common.tcl flow/lib/macros.tcl flow/lib/scan.tcl flow/lib/s
 
 .PHONY: handoff signoff signoff-engine signoff-sorter project-checks ci ci-signoff ci-flow ci-early ci-route ci-equivalence equivalence-engine equivalence-sorter all engine sorter synth-engine clock-engine synth-sorter early-engine early-sorter check-floorplan check-floorplan-engine check-floorplan-sorter clean-engine clean-sorter shell-env FORCE
 all: engine sorter
-engine: build/engine/3_place.def build/engine/place.png
-sorter: build/sorter/3_place.def build/sorter/place.png
+engine: build/engine/3_place.def build/engine/3_place.png
+sorter: build/sorter/3_place.def build/sorter/3_place.png
 
 # $(call merge_gds,top,def,lefs,gds files,out,log) streams a routed level with its cells' layouts.
 define merge_gds
@@ -111,8 +111,10 @@ build/engine/6_final.gds: build/engine/6_final.odb flow/lib/merge_gds.py
 
 build/engine/%.def: build/engine/%.odb ;
 
-build/engine/place.png: build/engine/3_place.def flow/lib/picture.tcl
+build/engine/3_place.png: build/engine/3_place.def flow/lib/picture.tcl
 	$(call picture,engine,flow/lib/picture.tcl,build/engine/logs/picture.log)
+build/engine/6_final.png: build/engine/6_final.def flow/lib/picture.tcl
+	PICTURE_STAGE=6_final $(call picture,engine,flow/lib/picture.tcl,build/engine/logs/picture_final.log)
 
 # Views for the top, one corner a session
 build/engine/stamps/abstract: build/engine/6_final.odb build/engine/6_final.spef flow/engine/setup.tcl flow/lib/abstract.tcl constraints/engine.sdc $(FLOW_LIB) FORCE
@@ -174,8 +176,10 @@ build/sorter/6_final.gds: build/sorter/6_final.odb build/engine/6_final.gds flow
 
 build/sorter/%.def: build/sorter/%.odb ;
 
-build/sorter/place.png: build/sorter/3_place.def flow/lib/picture.tcl
+build/sorter/3_place.png: build/sorter/3_place.def flow/lib/picture.tcl
 	$(call picture,sorter,flow/lib/picture.tcl,build/sorter/logs/picture.log)
+build/sorter/6_final.png: build/sorter/6_final.def flow/lib/picture.tcl
+	PICTURE_STAGE=6_final $(call picture,sorter,flow/lib/picture.tcl,build/sorter/logs/picture_final.log)
 
 # Views of the routed top for chip integration, one corner a session
 build/sorter/stamps/abstract: build/sorter/6_final.odb build/sorter/6_final.spef flow/sorter/setup.tcl flow/lib/abstract.tcl constraints/sorter.sdc $(FLOW_LIB) FORCE

@@ -205,3 +205,14 @@ proc buffer_bare_inputs {buffer_master clock_ports} {
   }
   puts "ports: [llength $added] input buffers added: $added"
 }
+
+# Case analysis holds the test enables in both modes, so repair leaves the nets behind them as they
+# are, while sign-off still limits their slew. They are repaired once more with the enables free.
+proc repair_test_nets {ports} {
+  unset_case_analysis [get_ports $ports]
+  repair_design
+  read_constraints func
+  if {[info exists ::clock_tree_built]} {
+    set_propagated_clock [all_clocks]
+  }
+}

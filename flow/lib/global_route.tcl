@@ -18,6 +18,7 @@ report_stage 5_1_global_before_repair
 
 # REPAIR
 repair_design
+repair_test_nets {scan_en test_mode}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_global.design.rpt

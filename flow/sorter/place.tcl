@@ -22,6 +22,7 @@ buffer_ports -inputs -outputs
 buffer_bare_inputs $port_buffer {clk ring_clk}
 estimate_parasitics -placement
 repair_design
+repair_test_nets {scan_en test_mode}
 repair_timing -setup
 detailed_placement
 optimize_mirroring
