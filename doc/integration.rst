@@ -79,4 +79,19 @@ Full scan with 65 chains: ``scan_in[59:0]``/``scan_out[59:0]`` are the engines' 
 an engine), 60 to 63 the top's ``clk`` chains, and 64 the ``ring_clk`` chain through the top and
 all engines. In ``shift`` both clocks run at 10 ns with ``scan_en`` and ``test_mode`` high and
 ``rst_n`` and ``ring_rst_n`` held high. The reset synchronizers' flops have an asynchronous reset
-and no scan twin in the kit, so they are outside the chains.
+and no scan twin in the kit, so they are outside the chains. With ``scan_en`` low every chain's
+input and output is gated low, at the engines' pins as well as at the ports, so ``scan_out`` stays
+low in functional use and the timing views show no scan path at the functional period.
+
+Power
+-----
+
+The block has one supply pair, VDD (0.7 V) and VSS. Its grid ends in vertical M9 straps of each rail
+every 5.4 um, and the chip feeds them from bumps on a 50 um grid from (25, 22.6) um in the block's
+coordinates, VDD and VSS alternating in a checkerboard, so each rail's bumps stand 70.7 um apart
+diagonally. Each bump is taken as a 16 um pad that joins the M9 straps of its rail under it.
+
+The specification's 2.5% of static drop is shared as 1.0% inside each engine and 1.5% in the top.
+With the engines' workload power (99 mW each, an estimate resting on the memories' typical views
+and the specification's memory figures) the top's drop was 0.39% and the engine's 0.88% (runs
+sorter-r8 and engine-r13 in runs/).

@@ -57,7 +57,9 @@ set clock_layers M4-M6
 # GRID
 # Followpin rails on M1 and M2, straps on M5 and M6, pins on the M6 straps; memories join on M4 to M5.
 set grid_pins M6
-set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
+# M5 straps stand 2.7 um apart: at 5.4 um only two straps crossed a level-3 node memory, which then
+# saw 1.6% of static drop at its 3.9 mW.
+set strap_m5 {width 0.12 spacing 0.072 pitch 2.7 offset 0.300}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 
 # TAPS

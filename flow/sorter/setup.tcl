@@ -53,8 +53,9 @@ set flow_output_budgets {{up0_valid up0_data[*] up1_valid up1_data[*]} 455}
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set strap_m7 {width 0.544 spacing 0.448 pitch 10.8 offset 2.0}
-set strap_m8 {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
-set strap_m9 {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+# Each engine draws up to 0.1 W, so M8 and M9 carry a strap of each rail every 5.4 um under the bumps.
+set strap_m8 {width 1.6 spacing 1.1 pitch 5.4 offset 1.0}
+set strap_m9 {width 1.6 spacing 1.1 pitch 5.4 offset 1.0}
 set grid_pins M9
 
 # ABSTRACT
