@@ -56,6 +56,11 @@ proc read_constraints {{mode func}} {
       set_output_delay {*}[at_mean_arrival clk] -max $budget -add_delay [get_ports $patterns]
     }
   }
+  if {$mode eq "func" && [info exists ::flow_input_hold]} {
+    foreach {patterns delay} $::flow_input_hold {
+      set_input_delay {*}[at_mean_arrival clk] -min $delay -add_delay [get_ports $patterns]
+    }
+  }
 }
 
 # Opens the database of an earlier stage with the slow corner's views.

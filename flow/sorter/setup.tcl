@@ -44,8 +44,10 @@ set ring_port scan_in\[64\]
 set placement_density 0.65
 set port_buffer BUFx3_ASAP7_75t_R
 # Flat timing takes the port budgets' reference from the mean of every register, the engines' too,
-# which lies earlier than at the top alone. Repair holds the update outputs 25 ps tighter to cover it.
+# which lies about 120 ps earlier than at the top alone. Repair holds the update outputs 25 ps
+# tighter for setup, and the inputs on clk 25 ps earlier for hold, to cover it.
 set flow_output_budgets {{up0_valid up0_data[*] up1_valid up1_data[*]} 455}
+set flow_input_hold {{ev0_valid ev0_data[*] ev1_valid ev1_data[*] up0_ready up1_ready} -25}
 
 # GRID
 # Followpin rails, M5 and M6 straps in the top's own rows, M7 straps across the engines onto their M6
