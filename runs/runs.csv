@@ -26,3 +26,9 @@ sorter-r2,22c8dc7+,sorter,GDS,38.8,0.0,11.9,0,0,121488.6,16176,85.3,sorter-routi
 sorter-r4,fcd7aa3+,sorter,GDS,36.2,0.0,13.7,0,0,109486.5,16258,84.9,sorter-routing.rst
 sorter-r5,fcd7aa3+,sorter,GDS,20.2,0.0,9.4,0,0,109445.2,15830,84.9,sorter-routing.rst
 sorter-so1,fcd7aa3+,sorter,sign-off,18.0,,5.4,,0,109445.2,15830,84.9,sorter-routing.rst
+engine-r11,856bfc1,engine,GDS,27.9,0.0,7.8,,0,12719.1,53155,72.9,sign-off-closure.rst
+sorter-r6,856bfc1,sorter,GDS,54.1,0.0,11.5,,0,109495.4,16207,84.9,sign-off-closure.rst
+engine-r12,3745543,engine,GDS,28.2,0.0,7.8,1,0,12718.5,53182,72.9,sign-off-closure.rst
+sorter-r7,3745543,sorter,GDS,61.4,0.0,9.9,4,0,109515.9,16426,85.0,sign-off-closure.rst
+engine-r13,59670dd,engine,GDS,26.7,0.0,8.4,1,0,12732.3,53056,73.0,sign-off-closure.rst
+sorter-r8,59670dd,sorter,GDS,36.4,0.0,12.6,5,0,109506.0,16588,85.0,sign-off-closure.rst
