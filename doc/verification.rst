@@ -236,7 +236,15 @@ than planned because a lane was not ready.
        path one level down, and the node pushed from level 2, 3 or 4 is deleted 4 to 10 cycles later,
        while its move is only in the move reports or just landing in the position tables; at gaps 4
        to 6 also 12 cycles after a delete and re-add of the slot 32 apart. Every book is drained
-       best level first.
+       best level first. Then in engine 0, both sides: a core reset that leaves slot 5 in the empty
+       flop position at level 2 index 1, and slot 5 added again at index 2 and deleted
+       (``engine0_stale_flop_slot``); in a book of 47 levels, slot 50 deleted, added again at level 5
+       index 1 and deleted 5 to 9 cycles later, so that at a gap of 7 only the level 5 report of the
+       cycle before the lookup places it, with the first delete as the floor
+       (``engine0_floor_level5``); in a book of 31 levels, four rounds of a delete of slot 40, its
+       add swapping in at level 3, a delete of the node above it that pulls it up into level 2 and
+       its delete two cycles later, which must follow that pull-up past its floor
+       (``engine0_floor_pull_up``).
      - Specification, Lookup, Move reports and Tracking
 
 Results
@@ -261,8 +269,9 @@ items. The cycle counts are those of that check.
        994 in 1,987), 10,760 cycles
    * - ``+test=cases``
      - pass
-     - 68,779 cycles. Before ``tracking.txt`` was added (42,706 cycles) the run also passed in the
-       four-state simulator (42,741 cycles there); it has not been run there since.
+     - 71,147 cycles (68,779 before the ``engine0_*`` cases of ``tracking.txt``). Before
+       ``tracking.txt`` was added (42,706 cycles) the run also passed in the four-state simulator
+       (42,741 cycles there); it has not been run there since.
    * - ``+test=random +seed=1`` to ``3``
      - pass
      - 19,904, 20,478 and 20,443 cycles
@@ -280,13 +289,16 @@ items. The cycle counts are those of that check.
      - 54,206 cycles; one read brought the value from before a core reset, decided within three
        ring edges of ``rst_n`` falling
 
-The ten runs took 25.5 s together in that check, four at a time.
+The ten runs took 24.9 s together in that check, four at a time (``signoff run signoff/sorter.toml
+--only bench,coverage``, with the ``engine0_*`` cases).
 
 We also built the bench as the sign-off command's gate simulation builds it on the RTL
 (``--x-initial unique --x-assign unique``) and ran all ten runs from four start states: all ones
 (``+verilator+rand+reset+1``) and random values with ``+verilator+seed+1``, ``2`` and ``3``
 (``+verilator+rand+reset+2``). All 40 runs ended in ``BENCH PASS``, with no failed assertion of the
-design, and each run counted the same cycles from every start. With the resets held low from time
+design, and each run counted the same cycles from every start. After the ``engine0_*`` cases were
+added, the cases run alone was repeated from the same four starts: all four passed with 71,147
+cycles. With the resets held low from time
 zero, as the bench had them before, the stall run failed at the first clock edge from all ones
 (dispatch credit check) and from random seed 1 (read and write in one cycle at a level 4 macro),
 because the design's checks saw synchronizers that still held their start value. The gate-level
@@ -302,12 +314,13 @@ run, duplicate counts off by one in the random run).
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
-Both checks below were run before the resets started high and fell at time zero, and have not been
-run again since.
+The sign-off command's coverage check (``signoff run signoff/sorter.toml --only bench,coverage``),
+over all ten runs with the ``engine0_*`` cases of ``tracking.txt`` in the cases run, reached 100% of
+lines (793 of 793) and 100% of branches (313 of 313) of the RTL, against a goal of 90% each. Nothing
+is excluded.
 
-The sign-off command's coverage check, over all ten runs with ``tracking.txt`` in the cases run,
-reached 100% of lines (792 of 792) and 100% of branches (313 of 313) of the RTL, against a goal of
-90% each. Nothing is excluded.
+The top's mutant check below was run before the resets started high and fell at time zero, and has
+not been run again since.
 
 The mutant check of the sign-off command (default draw, run with ``tracking.txt`` in the cases run)
 caught 28 of 30 mutants over all modules (93%, at least 85% asked) and 18 of 20 in control logic
@@ -354,11 +367,71 @@ churn phase of the random runs). Of the five survivors of the second bench, one 
      - Survives. The extra read changes no node and no table, so only the macro's pins change.
        Reasoned, not proved.
 
+Engine draw
+~~~~~~~~~~~
+
+The engine's sign-off configuration (``signoff/engine.toml``) tests the engine where it stands, through
+this bench. Its mutants are planted in the ``engine`` module, which all six engines of the sorter
+use in that bench (the check names ``u_engine0`` to ``u_engine5``); the new cases aim at engine 0,
+instruments 0 to 15. A whole sign-off run of the engine from a clean checkout of this revision
+without these cases (default draw) caught 25 of 30 mutants over all modules and 18 of 20 in
+control logic. With the three ``engine0_*`` cases of ``tracking.txt``, the engine's mutant check
+(``signoff run signoff/engine.toml --only mutants``, default draw) caught 26 of 30 (87%, at least
+85% asked) and 18 of 20 (90%, at least 70% asked), and passed; the engine's bench check passed all
+14 items, the ten runs taking 30.4 s together. The mutant that is now caught, and the six that
+survive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Status
+   * - ``move_history``: the age compare with the floor of the level 5 stage's first report (a
+       placed token or a pull-up), as the lookup matches the reports of the cycle before, stuck so
+       that the report never matches while the delete has a floor (bid)
+     - Caught by ``engine0_floor_level5`` in the cases run: at a gap of 7 the lookup falls back to
+       the level 4 report one cycle older, which names the left child, and the delete removes the
+       wrong node. Checked on the mutated design before the run.
+   * - ``heap_entry``: the full flag left out of the presence bit that an add writes back (bid)
+     - Survives. It differs only for an add of an absent slot to a book of 63 levels. Such a book
+       holds every slot from 0 to 62, and slot 63 is rejected at the west dispatch, so no such add
+       reaches an engine in the sorter. Unreachable from the sorter's ports, reasoned, not proved.
+   * - ``heap_pipeline``: bit 1 of the level of the level 5 stage's placing report stuck at 0 (bid)
+     - Survives. That report names level 5 (a placed token) or level 4 (a pull-up), whose bit 1 is
+       0; level 6 would need an add that passes level 5. An add follows the larger free count, so
+       every position on its path has a free count of one or more, and a level 5 position with a
+       free count of one is empty: the add always places its token there. Reasoned, not proved.
+   * - ``heap_entry``: the empty check left out of the flop lookup at level 2 index 0 (bid)
+     - Survives. An empty flop position keeps a slot that can be accepted only after a core reset,
+       which resets the free counts and keeps the other fields; a delete leaves slot 63. After the
+       reset, while level 2 index 0 is still untouched, an add can't reach another level 2 position
+       (index 0 has the larger free count, and the root turns right only while the right side is
+       emptier), so the book holds at most the three positions before it, whose match takes
+       precedence, and a node still on its way is followed by the delete's tracking.
+       ``engine0_stale_flop_slot`` runs the one reachable case, a stale slot at index 1 and its node
+       at index 2; this mutant passes it. Reasoned, not proved.
+   * - ``sorter_pkg``: bit 2 of the floor stuck at 1 in the age compare of the level 4 stage's
+       displaced report, as level 2 tracks a delete (ask)
+     - Survives. A delete at level 2 reads the reports of level 4 from the cycle before, which
+       come from an operation issued three cycles before the delete, and a gap of three is never
+       issued, so those reports are never valid there. ``engine0_floor_pull_up`` runs the floor at
+       level 2 against level 3's report (two cycles apart), with the floor's low age bits at both
+       values; this mutant passes it. Reasoned, not proved.
+   * - ``heap_entry``: bit 6 of the sweep address inverted (bid, control)
+     - Survives. The counter reads its own inverted bit, so the sweep visits the addresses in
+       another order. Enumerating the sequence shows that it visits each of the 256 addresses once
+       and reaches 255 in the same cycle, so ``init_done`` rises in the same cycle and every node and
+       table word holds the same value at the end of the sweep. Nothing else reads the address.
+   * - ``level_compute``: the ``adding && !chosen_empty`` term of the level 5 swap stuck at 0 (ask,
+       control)
+     - Survives, for the reason above: at level 5 an add always finds its position empty, so the
+       swap is never taken in the design either. Reasoned, not proved.
+
 Open points
 -----------
 
-- Four survivors above are reasoned unreachable, not proved. By the same reasoning the floor
-  entries 8 to 14 of the entry never change a target.
+- Four survivors of the top's draw and six of the engine's draw above are reasoned unreachable,
+  not proved. By the same reasoning the floor entries 8 to 14 of the entry never change a target.
 - ``A counter clear and an event in the same cycle leave the counter at zero`` (interface
   specification, Register ring) is not aimed at: the cycle in which a clear reaches the core
   cannot be placed from the ports.
