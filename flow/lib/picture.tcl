@@ -7,6 +7,6 @@ if {$block eq "sorter"} {
   read_lef build/engine/abstract/engine.lef
 }
 read_def build/$block/$stage.def
-# Cells, macros and signal wires, without the supply straps, about 900 pixels wide
-set resolution [expr {$block eq "sorter" ? 0.6 : 0.2}]
+# Cells, macros and signal wires, without the supply straps, about 600 to 900 pixels wide
+set resolution [expr {$block eq "sorter" ? 0.6 : 0.3}]
 save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} build/$block/$stage.png
