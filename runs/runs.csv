@@ -32,3 +32,7 @@ engine-r12,3745543,engine,GDS,28.2,0.0,7.8,1,0,12718.5,53182,72.9,sign-off-closu
 sorter-r7,3745543,sorter,GDS,61.4,0.0,9.9,4,0,109515.9,16426,85.0,sign-off-closure.rst
 engine-r13,59670dd,engine,GDS,26.7,0.0,8.4,1,0,12732.3,53056,73.0,sign-off-closure.rst
 sorter-r8,59670dd,sorter,GDS,36.4,0.0,12.6,5,0,109506.0,16588,85.0,sign-off-closure.rst
+engine-r14,4aff031,engine,GDS,26.7,0.0,8.4,1,0,12732.3,53056,73.0,sign-off-closure.rst
+sorter-r9,4aff031,sorter,GDS,3.1,0.0,9.4,3,0,109516.7,16623,85.0,sign-off-closure.rst
+engine-so4,ddcd703,engine,sign-off,33.8,,5.9,,0,12718.5,53182,72.9,sign-off-closure.rst
+sorter-so2,ddcd703,sorter,sign-off,55.7,,9.8,,0,109515.9,16426,85.0,sign-off-closure.rst
