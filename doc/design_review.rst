@@ -34,7 +34,7 @@ and the test or run that covers it. The status column says what has been run.
      - The sweep also writes every node word as empty, 256 cycles, before ``ev*_ready`` rises.
      - Core reset in mid-traffic, then adds and deletes against the model; gate simulation from
        random starts; four-state simulation with no X on ``up*_data`` after eight adds.
-     - bench case passes (commit 6d4e43f)
+     - bench case passes (commit 6d4e43f); gate runs from three random starts and all ones pass (engine-so5)
    * - DR-3
      - With equal prices a displaced node passes a tied child and moves two levels in one add, so
        a later delete looks in the wrong place.
@@ -72,7 +72,7 @@ and the test or run that covers it. The status column says what has been run.
      - Every merge stage is a two-entry elastic buffer with a registered ready.
      - Top-row engines streaming while ``up0_ready`` drops for random single cycles, with an update
        count; timing report from ``up*_ready``.
-     - bench case passes (commit 6d4e43f)
+     - bench case passes (commit 6d4e43f); ``up*_ready`` paths met in sorter-so3's slack check
    * - DR-8
      - Deleting the last level leaves the root's fields unchanged and sends no update; clearing them
        hides a later add of (0, 0, outright).

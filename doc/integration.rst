@@ -92,6 +92,6 @@ coordinates, VDD and VSS alternating in a checkerboard, so each rail's bumps sta
 diagonally. Each bump is taken as a 16 um pad that joins the M9 straps of its rail under it.
 
 The specification's 2.5% of static drop is shared as 1.0% inside each engine and 1.5% in the top.
-With the engines' workload power (99 mW each, an estimate resting on the memories' typical views
-and the specification's memory figures) the top's drop was 0.39% and the engine's 0.88% (runs
-sorter-r8 and engine-r13 in runs/).
+With the engines' workload power (99 mW each, an estimate resting on the memories' Liberty and the
+specification's memory figures) the engine's drop is 0.88% and the top's 3.05%, which misses its
+share (runs engine-so5 and sorter-so3 in runs/).
