@@ -38,3 +38,4 @@ engine-so4,ddcd703,engine,sign-off,33.8,,5.9,,0,12718.5,53182,72.9,sign-off-clos
 sorter-so2,ddcd703,sorter,sign-off,55.7,,9.8,,0,109515.9,16426,85.0,sign-off-closure.rst
 engine-so5,9eaf9ab,engine,sign-off,31.8,,1.3,,0,12732.3,53056,73.0,sign-off-closure.rst
 sorter-r10,de933da,sorter,GDS,31.2,0.0,12.2,1,0,109495.8,16447,84.9,sign-off-closure.rst
+sorter-so3,de933da,sorter,sign-off,26.3,,12.2,,0,109495.8,16447,84.9,sign-off-closure.rst

@@ -121,6 +121,51 @@ Results
      - 16,426
      - flow's own figures after fill
 
+Whole runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup (ps)
+     - Hold (ps)
+     - Static drop
+     - Verdict
+   * - engine-so4
+     - +33.8
+     - +5.9
+     - 1.60% (limit 1.0%)
+     - FAIL: ir, mutants (25 of 30)
+   * - sorter-so2
+     - +55.7
+     - +9.8
+     - 17.0% (limit 1.5%)
+     - FAIL: ir, levels
+   * - engine-so5
+     - +31.8
+     - +1.3
+     - 0.88%
+     - PASS
+   * - sorter-so3
+     - +26.3
+     - +12.2
+     - 3.05% (limit 1.5%)
+     - OPEN: ir, listed
+
+The last lines of the two final runs::
+
+   SIGNOFF PASS engine: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN sorter (not signed off): 27 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 3.0484 % (at most 1.5), 21.3 mV at u_engine3 (104.391, 57.423)
+
+Lock is not applicable in a clone outside the project's own folder, and record because both runs
+wrote runs/signoff.csv (``SIGNOFF_FLAGS=--record``).
+
+The project's checks on the layouts of engine-so5 and sorter-so3 all passed: every chain shifts
+(65 chains, at most 1,248 flops), no control output is unknown after reset, flat timing meets setup
+by 16.5 ps (SS) and hold by 2.9 ps (FF) in both modes, and each check failed on its bad input.
+
 Global routing left a few cells of overflow after its last incremental pass (one cell of the
 engine and four of the top, one track over); detailed routing ended with no violation at both
 levels.
