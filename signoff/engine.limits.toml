@@ -36,3 +36,9 @@ uncertainty_ns = [0.008, 0.025]
 [[goal]]
 figure = "bench_burst_ops_per_100_cycles"
 min = 50
+
+# OUTLINE AT RTL FREEZE
+# 164.43 x 109.62 um
+[[goal]]
+figure = "die_area_um2"
+max = 18025

@@ -66,3 +66,9 @@ max = 15
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max = 0
+
+# OUTLINE AT RTL FREEZE
+# 559.872 x 233.28 um
+[[goal]]
+figure = "die_area_um2"
+max = 130608
