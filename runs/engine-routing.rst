@@ -94,4 +94,4 @@ has no engine row yet. Each stands in signoff/pending.
      - 53,895
      - 73.3%
 
-Not checked: the equivalence job of the flow (eqcheck gives no answer yet, see signoff/pending).
+Not checked in these runs: the flow's equivalence job, since the equivalence tool gave no answer at the time. It was settled later (Closing the first sign-off misses, section Equivalence).
