@@ -107,6 +107,9 @@ set macro_clock_buffer BUFx6f_ASAP7_75t_R
 # Setup keeps 10 ps in hand for extraction; hold keeps 10 ps for the flat timing of the top.
 set setup_margin 10
 set hold_margin 10
+# Sign-off read the core scan inputs' shift-mode hold about 9 ps under the flow's estimate (1.3 ps at
+# FF in engine-so5), so repair pads them 15 ps more in both modes.
+set flow_scan_input_hold [list [lmap chain {0 1 2 3 4 5 6 7 8 9} { string cat scan_in\[$chain\] }] -15]
 
 # The loop's compare paths start at the node memories' read data, and the ECO adds a term there. While
 # setup is repaired their clock-to-output carries 1.30 in place of the constraints' 1.10, about 44 ps

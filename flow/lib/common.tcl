@@ -61,6 +61,11 @@ proc read_constraints {{mode func}} {
       set_input_delay {*}[at_mean_arrival clk] -min $delay -add_delay [get_ports $patterns]
     }
   }
+  if {[info exists ::flow_scan_input_hold]} {
+    foreach {patterns delay} $::flow_scan_input_hold {
+      set_input_delay {*}[at_mean_arrival clk] -min $delay -add_delay [get_ports $patterns]
+    }
+  }
 }
 
 # Opens the database of an earlier stage with the slow corner's views.
