@@ -55,10 +55,13 @@ set flow_input_hold {{ev0_valid ev0_data[*] ev1_valid ev1_data[*]} -25 {up0_read
 # pins, M8 and M9 above, fed at bump sites on M9.
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set strap_m7 {width 0.544 spacing 0.448 pitch 10.8 offset 2.0}
-# Each engine draws up to 0.1 W, so M8 and M9 carry a strap of each rail every 5.4 um under the bumps.
-set strap_m8 {width 1.6 spacing 1.1 pitch 5.4 offset 1.0}
-set strap_m9 {width 1.6 spacing 1.1 pitch 5.4 offset 1.0}
+# An M7 pair of VDD and VSS straps about every 2.7 um, one pair centred on each engine's middle.
+set strap_m7 {width 0.544 spacing 0.128}
+set strap_m7_pitch 2.7
+# Each engine draws up to 0.1 W, so M8 and M9 carry a strap of each rail every 6 um under the bumps,
+# at the kit's widest strap and its wide-metal spacing.
+set strap_m8 {width 2.0 spacing 1.0 pitch 6.0 offset 1.0}
+set strap_m9 {width 2.0 spacing 1.0 pitch 6.0 offset 1.0}
 set grid_pins M9
 
 # ABSTRACT
