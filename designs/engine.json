@@ -74,7 +74,8 @@
       "tests/cases/dr10_merge_fairness.txt",
       "tests/cases/ordering.txt",
       "tests/cases/full_book.txt",
-      "tests/cases/tracking.txt"
+      "tests/cases/tracking.txt",
+      "tests/cases/tie_rule.txt"
     ],
     "timescale": "1ns/1ps",
     "plusargs": [

@@ -24,8 +24,9 @@ follows the heap rules of the specification (sections Add, Delete and Order) ste
 
 The tie rule is the single line ``localparam bit OUTRIGHT_FIRST`` at the top of the package. It is 0
 for the base revision (equal prices tie) and 1 for the ECO revision (outright ahead of implied at
-equal price); the ECO patch flips it. The model also records how far each node moved in the last
-operation, so that a check can hold it to one level.
+equal price); the ECO patch flips it. Every compare of the model goes through ``is_better``, the
+heap checks of ``check_book`` included, so no other part of the model assumes ties. The model also
+records how far each node moved in the last operation, so that a check can hold it to one level.
 
 Before the bench existed, we checked the model on its own with about 100,000 random operations
 from two, three, twenty and a thousand prices under both tie rules. The checks were the heap
@@ -113,9 +114,10 @@ specification or the interface specification and the design review's case.
      - Interface, Throughput and latency (one operation every two cycles a pipeline); prints
        ``burst_ops_per_100_cycles``
    * - ``+test=cases``
-     - The directed cases below.
-     - DR-1 to DR-10, R2-1 to R2-3; interface, Outcome of an event (full book) and Register ring
-       (node 7)
+     - The directed cases below, from the list ``tests/cases/cases.txt`` (``+cases=FILE`` names
+       another list).
+     - DR-1 to DR-10, R2-1 to R2-3; interface, Outcome of an event (full book), Order (equal prices)
+       and Register ring (node 7)
    * - ``+test=random +seed=N`` (1 to 3)
      - One book of every pipeline in turn, back to back: over a background of about 30 levels,
        slots 0 to 7 and 32 to 39 are added and deleted again and again, priced from three values
@@ -158,6 +160,22 @@ read whose node decided from the third rising edge of ``ring_clk`` after ``rst_n
 a value counted after the reset. Only a read decided before that edge may bring the value from
 before the reset.
 
+Long runs
+~~~~~~~~~
+
+``make bench-long`` (``tests/long.mk``) holds what does not fit the 40 s budget of the sign-off
+command's bench check. It builds the bench in Verilator with the options of that check and the kit's
+model of the clock gating cell, runs ``+test=cases +cases=tests/cases/long_cases.txt``, and fails
+when the simulator stops with an error, when the log holds ``BENCH FAIL``, an error of the simulator
+or a failed assertion, or when ``BENCH PASS`` is missing. ``BENCH_LONG_ROOT`` points it at a copy of
+the sources.
+
+The list holds one case, ``counter_saturation.txt``. Both dispatch reject counters are cleared and
+driven to 65,534 with an unserved event on each lane in every cycle, then read. One more reject each
+brings them to 65,535, and 40 more must leave them there. The lane 0 counter is then cleared and
+stepped twice, while the lane 1 counter stays at 65,535. Every read is compared with the model, and
+``expect`` lines hold the model's own counts to these values, so that the case cannot lose its aim.
+
 Directed cases
 --------------
 
@@ -165,8 +183,12 @@ The cases are text files in tests/cases, listed in ``cases.txt`` and run in that
 queues an event on a lane as soon as possible, at an edge of the case, or a number of cycles after
 the transfer of the event before (``+0`` is the same edge on the other lane); other commands fill
 a book, add and delete one slot at a range of gaps, toggle a slot so that every event moves a best
-level, sink an add under a root that is then deleted, push a node down and delete it, drain a book, reset, stall the east edge, reset the ring, run random traffic, read or clear one counter
-(``ring read|write NODE REGISTER``) and read all counters. A case
+level, sink an add under a root that is then deleted, push a node down and delete it, drain a book,
+reset, stall the east edge, reset the ring, run random traffic, read or clear one counter
+(``ring read|write NODE REGISTER``), read all counters, send unserved events on both lanes in every
+cycle (``rejects COUNT``) and check a count of the model (``expect NODE REGISTER VALUE``), so that a
+long case keeps its aim. A drain deletes a book's levels in the order in which they become its root,
+taken from a copy of the model, so that every level is published under either tie rule. A case
 begins when the sorter is quiet. The run reports the cases in which an event was transferred later
 than planned because a lane was not ready.
 
@@ -244,15 +266,24 @@ than planned because a lane was not ready.
        (``engine0_floor_level5``); in a book of 31 levels, four rounds of a delete of slot 40, its
        add swapping in at level 3, a delete of the node above it that pulls it up into level 2 and
        its delete two cycles later, which must follow that pull-up past its floor
-       (``engine0_floor_pull_up``).
+       (``engine0_floor_pull_up``). The add that sinks under the root is implied, so that it is the
+       worst level under either tie rule.
      - Specification, Lookup, Move reports and Tracking
+   * - ``tie_rule.txt``
+     - Two levels of equal price, one implied and one outright, where only the tie rule decides
+       (see ECO revision below): an outright add that meets the implied level at the root and at
+       levels 1 to 4, and a delete whose hole at levels 0 to 4 has the implied level as its left child
+       and the outright one as its right child, so that the pull-up from levels 1 to 5 decides. Each
+       for bids and asks, and each book drained in root order.
+     - Specification, Order; interface, Order (equal prices)
 
 Results
 -------
 
-All runs below were made on the RTL of this revision through the sign-off command's bench check
-(``signoff run signoff/sorter.toml --only bench``, Verilator 5.046), which passed all 14 of its
-items. The cycle counts are those of that check.
+All runs below were made on the RTL of this revision, with ``tie_rule.txt`` in the cases run,
+through the sign-off command's bench and coverage checks (run ``so-bench-base``: ``signoff run
+signoff/sorter.toml --only bench,coverage -j 4``, Verilator 5.046). The bench check passed all 14
+of its items. The cycle counts are those of that check.
 
 .. list-table::
    :header-rows: 1
@@ -269,9 +300,9 @@ items. The cycle counts are those of that check.
        994 in 1,987), 10,760 cycles
    * - ``+test=cases``
      - pass
-     - 71,147 cycles (68,779 before the ``engine0_*`` cases of ``tracking.txt``). Before
-       ``tracking.txt`` was added (42,706 cycles) the run also passed in the four-state simulator
-       (42,741 cycles there); it has not been run there since.
+     - 72,999 cycles over 54 cases (71,147 before ``tie_rule.txt`` and the drain in root order).
+       Before ``tracking.txt`` was added (42,706 cycles) the run also passed in the four-state
+       simulator (42,741 cycles there); it has not been run there since.
    * - ``+test=random +seed=1`` to ``3``
      - pass
      - 19,904, 20,478 and 20,443 cycles
@@ -289,8 +320,13 @@ items. The cycle counts are those of that check.
      - 54,206 cycles; one read brought the value from before a core reset, decided within three
        ring edges of ``rst_n`` falling
 
-The ten runs took 24.9 s together in that check, four at a time (``signoff run signoff/sorter.toml
---only bench,coverage``, with the ``engine0_*`` cases).
+The ten runs took 24.1 s of simulator time together in ``so-bench-base`` (7.1 s of it the cases
+run), against the budget of 40 s, and the check took 231 s with the build, four runs at a time.
+
+``make bench-long`` passed (run ``bench-long``): 74,359 cycles,
+131,154 events rejected at the dispatch, 17.1 s in the simulator. On a copy whose counter wraps
+(``count + 1`` without the saturation check) it failed as it should: after the 40 further rejects
+both counters read 39 and 41 against 65,535 in the model.
 
 We also built the bench as the sign-off command's gate simulation builds it on the RTL
 (``--x-initial unique --x-assign unique``) and ran all ten runs from four start states: all ones
@@ -311,35 +347,129 @@ count), ring writes and reads started while the core is in reset (answered done 
 sweep), and the duplicate check ahead of the full check (full-book counters read 0 in the cases
 run, duplicate counts off by one in the random run).
 
+ECO revision
+~~~~~~~~~~~~
+
+The ECO revision changes the heap order only (specification, Order). Its patch in ``eco/``
+changes ``is_better`` in ``sorter_pkg`` and sets the model's ``OUTRIGHT_FIRST`` to 1, and the bench
+is the same for both revisions. Nothing else in the bench depends on the tie rule: the model makes
+every compare through ``is_better``, a drain takes its order from a copy of the model, and the add
+that sinks under the root in ``tracking.txt`` is implied, so that it is the worst level under
+either rule.
+
+The cases of ``tie_rule.txt`` build a book in which two levels of equal price (100), one implied
+and one outright, meet where only the tie rule decides. The levels above them are strictly better
+and the other levels of their level strictly worse, so the fill order of the heap places each level
+where the case needs it:
+
+- an outright add meets the implied level at the root (``tie_add_root_*``) and at levels 1 to 4
+  (``tie_add_level1_*`` to ``tie_add_level4_*``). At the root the ECO revision publishes the new
+  root, and the base publishes nothing. An add never compares at level 5, because it always places
+  its token there;
+- a delete makes a hole at index 0 of levels 0 to 4 whose left child is the implied level and whose
+  right child the outright one (``tie_pull_level1_*`` to ``tie_pull_level5_*``). The base pulls up
+  the left child and the ECO revision the right one. At level 1 the pull-up changes the published
+  root;
+- each case is run for bids (instruments 44 and 12, engines 2 and 0) and asks (instruments 84 and
+  60, engines 5 and 3), so levels 0 to 2 are flop levels and levels 3 to 5 macro levels, and each
+  book is then drained in root order, which publishes the two levels in the order of the revision.
+
+We ran the bench on both revisions and on the two mixed copies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Model
+     - Run
+     - Result
+   * - base
+     - base (``OUTRIGHT_FIRST`` 0)
+     - all ten runs, ``so-bench-base``
+     - pass
+   * - ECO (patched copy)
+     - ECO (``OUTRIGHT_FIRST`` 1)
+     - all ten runs, ``so-bench-eco`` (``signoff run signoff/sorter.toml --only bench`` on a copy of
+       ``rtl/``, ``model/``, ``tb/``, ``tests/``, ``designs/`` and ``signoff/`` with the patch applied)
+     - pass, 14 of 14 items, 27.1 s of simulator time. The cycle counts of the random and stall runs
+       differ from the base (for example 20,279 against 19,904 for seed 1), since their implied
+       levels now rank behind outright ones.
+   * - ECO (only the RTL hunk)
+     - base
+     - each of the 20 ``tie_rule.txt`` cases alone
+     - all 20 fail, the first error at the level that the tie rule placed (for example
+       ``tie_pull_level3_bid``: slot 11 outright published where the model expects slot 7 implied)
+   * - base
+     - ECO (only the model hunk)
+     - each of the 20 cases alone
+     - all 20 fail
+   * - base and ECO
+     - their own
+     - each of the 20 cases alone
+     - all pass
+
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
-The sign-off command's coverage check (``signoff run signoff/sorter.toml --only bench,coverage``),
-over all ten runs with the ``engine0_*`` cases of ``tracking.txt`` in the cases run, reached 100% of
-lines (793 of 793) and 100% of branches (313 of 313) of the RTL, against a goal of 90% each. Nothing
-is excluded.
+The sign-off command's coverage check, over all ten runs with ``tie_rule.txt`` in the cases run
+(``so-bench-base``), reached 100% of lines (793 of 793) and 100% of branches (313 of 313) of the
+RTL, against a goal of 90% each. Nothing is excluded. The coverage of the ECO revision was not
+measured.
 
-The top's mutant check below was run before the resets started high and fell at time zero, and has
-not been run again since.
+We ran the mutant check of the sign-off command (default draw, ``-j 4``) on a copy of the sources
+taken before and after this revision's bench changes, for both configurations:
 
-The mutant check of the sign-off command (default draw, run with ``tracking.txt`` in the cases run)
-caught 28 of 30 mutants over all modules (93%, at least 85% asked) and 18 of 20 in control logic
-(90%, at least 70% asked). Before ``tracking.txt`` the same draw caught 27 of 30 and 18 of 20. One mutant of each
-draw was proved to change no output. The first draw of this bench caught 25 of 30. The survivors
-then were a publisher that misses an empty flag change (now caught by the every-pipeline case of
-``dr08_empty_flag.txt``) and a pull-up price bit at level 4 (now caught by the draining of the
-churn phase of the random runs). Of the five survivors of the second bench, one is now caught:
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Run
+     - All modules (at least 26 of 30)
+     - Control logic (at least 14 of 20)
+   * - ``signoff/sorter.toml``, bench before ``tie_rule.txt``
+     - ``so-mut-sorter-before``
+     - 28 of 30
+     - 18 of 20
+   * - ``signoff/sorter.toml``, this bench
+     - ``so-mut-sorter-after``
+     - 28 of 30
+     - 18 of 20
+   * - ``signoff/engine.toml``, bench before ``tie_rule.txt``
+     - recorded before this revision
+     - 26 of 30
+     - 18 of 20
+   * - ``signoff/engine.toml``, this bench
+     - ``so-mut-engine-after``
+     - 26 of 30
+     - 18 of 20
+
+One mutant of each draw was proved by the check to change no output. The new cases aim at the tie
+rule, which neither draw's survivors touch, so the figures did not move. The earlier draws of this
+bench caught 25 and then 27 of 30 in the top's draw. Their survivors then were a publisher that
+misses an empty flag change (now caught by the every-pipeline case of ``dr08_empty_flag.txt``), a
+pull-up price bit at level 4 (now caught by the draining of the churn phase of the random runs) and
+a slot bit of the level 4 stage's move report as level 0 tracks a delete (now caught by
+``tracking_sinking_add``).
+
+For each survivor we looked for a test that kills it, and where none can, for a proof. One of them
+is proved: ``make bench-proofs`` (``tests/long.mk``) runs the proofs in ``tests/cases`` with
+SymbiYosys and passes only when the solver closes them. The proof of ``level2_tracking_reports.sby``
+(an ask pipeline, the side of the mutant) passed by k-induction at depth 12 in 11 s (run
+``proofs-final``). Run on a copy of the entry that allows an issue gap of three, it failed
+(induction fails, run ``proofs-gap3``). The base case of 12 cycles after a reset ends inside the
+memory sweep, so the claim rests on the induction step. The proof cuts the flop levels' book
+registers and the memories to free values, so it holds whatever the heap holds. The other survivors
+depend on what the heap holds (free counts in the memories, the presence bitmap against the count,
+slot 63 at the dispatch), and a proof of them would need the memories and the whole engine, or the
+sorter; they stay, each with its reason.
+
+Survivors of the top's draw (the same four before and after):
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Status
-   * - ``sorter_pkg`` report match: bit 1 of the slot of the level 4 stage's move report inverted, as
-       level 0 tracks a delete (engine 3 bid)
-     - Caught by ``tracking.txt`` (case ``tracking_sinking_add``): an add of slot 2 passing level 4
-       five cycles before the delete of the root, slot 0, makes level 0 retarget that delete, so the
-       root's update never comes. Checked on the mutated design of the default draw.
    * - ``move_history``: the floor term inverted in the match of one report only, the node that an
        add displaces at level 4, in the copy one cycle old (engine 0 ask)
      - Survives, and we find no input that shows it. Without a floor the fault can only miss that
@@ -348,50 +478,60 @@ churn phase of the random runs). Of the five survivors of the second bench, one 
        floor the fault can only accept the report of an add that is not younger than the floor. The
        slot must then have been deleted (the floor) and added again between that add and the delete,
        and the delete issued exactly seven cycles after the add. Three issues in seven cycles need
-       gaps of 2, 2 and 3, and a gap of three is never issued. Reasoned, not proved.
+       gaps of 2, 2 and 3, and a gap of three is never issued. We traced the mutated match in the
+       check's mutated netlist to the register of level 4's reports, with no further copy between,
+       which confirms the seven cycles. Reasoned, not proved.
    * - ``heap_entry``: bit 5 of the slot of floor entry 8 stuck at 0, which also reaches entries 9
        to 14 (engine 3 bid)
-     - Survives, and we find no input that shows it. The fault changes only floors found in
-       entries 8 to 14, which are deletes issued 10 to 16 cycles before the delete that looks up. A
-       floor only hides reports of operations that are not younger than it. Such an operation was
-       issued 10 or more cycles before that delete and made its last report at level 5, five cycles
-       after its own issue, so none of its reports is among the three cycles of reports that the
-       lookup reads, nor among those that the delete tracks after its issue. A wrong or a lost floor
-       in these entries therefore changes no target. ``tracking_pushed_node`` runs the case that the
-       fault needs (a delete and re-add of the slot 32 apart 12 cycles before the delete of a moving
-       node) in every pipeline, and the mutant passes it. Reasoned, not proved.
+     - Survives. The fault changes only floors found in entries 8 to 14, which are deletes issued
+       10 to 16 cycles before the delete that looks up, and younger entries take precedence. A floor
+       only hides reports of operations that are not younger than it. Every report that the lookup
+       reads comes from an operation issued at most eight cycles before the delete, and every report
+       that the delete meets as it goes down comes from an operation issued after the lookup's
+       oldest, so none of them is older than such a floor. A wrong, a lost or an extra floor in these
+       entries therefore changes no target. ``tracking_pushed_node`` runs the nearest case (a delete
+       and re-add of the slot 32 apart 12 cycles before the delete of a moving node) in every
+       pipeline, and the mutant passes it. Reasoned, not proved.
    * - ``macro_level_control``: the sweep left out of the level 5 table's write enable (engine 1 ask)
-     - Survives. We find no input that shows it: the lookup takes level 5 last, and a slot whose
-       node stands at level 5 has had its entry written when it got there. Reasoned, not proved.
-   * - ``level_compute``: a delete that has ended at level 2 also reads level 3 (engine 4 ask)
-     - Survives. The extra read changes no node and no table, so only the macro's pins change.
-       Reasoned, not proved.
+     - Survives. Stale level 5 entries (from before a core reset, or the start state) are read only
+       when the flop levels, the move reports and the level 3 and 4 tables all miss. A present slot
+       is then at level 5, and its entry was written when its node got there. Reasoned, not proved.
+   * - ``level_compute``: the ``adding`` term of level 2's ``down_read`` stuck at 1 (engine 4 ask)
+     - Survives. ``down_read`` then also rises for an operation that is not working at level 2 but
+       whose chosen child at level 2 holds a node. A valid operation that ended above level 2 ended
+       in an empty position, whose children are empty, so only the empty slots of the pipeline
+       (no valid operation) are left. There the fault makes an extra read of level 3, whose data
+       only that empty slot uses in the next cycle, and which the macro drops when a write falls on
+       the same edge. Reasoned, not proved.
 
 Engine draw
 ~~~~~~~~~~~
 
-The engine's sign-off configuration (``signoff/engine.toml``) tests the engine where it stands, through
-this bench. Its mutants are planted in the ``engine`` module, which all six engines of the sorter
-use in that bench (the check names ``u_engine0`` to ``u_engine5``); the new cases aim at engine 0,
-instruments 0 to 15. A whole sign-off run of the engine from a clean checkout of this revision
-without these cases (default draw) caught 25 of 30 mutants over all modules and 18 of 20 in
-control logic. With the three ``engine0_*`` cases of ``tracking.txt``, the engine's mutant check
-(``signoff run signoff/engine.toml --only mutants``, default draw) caught 26 of 30 (87%, at least
-85% asked) and 18 of 20 (90%, at least 70% asked), and passed; the engine's bench check passed all
-14 items, the ten runs taking 30.4 s together. The mutant that is now caught, and the six that
-survive:
+The engine's sign-off configuration (``signoff/engine.toml``) tests the engine where it stands,
+through this bench. Its mutants are planted in the ``engine`` module, which all six engines of the
+sorter use in that bench (the check names ``u_engine0`` to ``u_engine5``); its own cases aim at
+engine 0, instruments 0 to 15. The ``engine0_floor_level5`` case of ``tracking.txt`` caught the
+draw's level 5 floor mutant before this revision. In ``so-mut-engine-after`` the engine's bench check
+(``signoff run signoff/engine.toml --only bench,mutants -j 4``) passed all 14 items, the ten runs
+taking 30.8 s of simulator time. The survivors:
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Status
-   * - ``move_history``: the age compare with the floor of the level 5 stage's first report (a
-       placed token or a pull-up), as the lookup matches the reports of the cycle before, stuck so
-       that the report never matches while the delete has a floor (bid)
-     - Caught by ``engine0_floor_level5`` in the cases run: at a gap of 7 the lookup falls back to
-       the level 4 report one cycle older, which names the left child, and the delete removes the
-       wrong node. Checked on the mutated design before the run.
+   * - ``sorter_pkg``: bit 2 of the floor stuck at 1 in the age compare of a level 4 report, as
+       level 2 tracks a delete (ask)
+     - Proved unreachable (``level2_tracking_reports.sby``). While level 2 holds a valid operation,
+       the level 2 and level 4 reports that it reads are never valid, since they would come from
+       operations issued one or three cycles before it. The stuck bit changes the result of the
+       compare only for a valid report, so it changes no target of a valid operation. The proof
+       does not cover the last step, which is by inspection: for an empty pipeline slot the changed
+       target reaches only the level 3 read address while the read is off. We traced the mutant's
+       report age register in the check's mutated netlist back through five registers to the issue
+       counter, which places it at level 4. Emulating the same fault at each of level 2's eight
+       report compares showed that the level 3 and level 5 forms of the moved report fail the runs
+       (on the design's own assertions), while the other forms pass them.
    * - ``heap_entry``: the full flag left out of the presence bit that an add writes back (bid)
      - Survives. It differs only for an add of an absent slot to a book of 63 levels. Such a book
        holds every slot from 0 to 62, and slot 63 is rejected at the west dispatch, so no such add
@@ -410,37 +550,42 @@ survive:
        precedence, and a node still on its way is followed by the delete's tracking.
        ``engine0_stale_flop_slot`` runs the one reachable case, a stale slot at index 1 and its node
        at index 2; this mutant passes it. Reasoned, not proved.
-   * - ``sorter_pkg``: bit 2 of the floor stuck at 1 in the age compare of the level 4 stage's
-       displaced report, as level 2 tracks a delete (ask)
-     - Survives. A delete at level 2 reads the reports of level 4 from the cycle before, which
-       come from an operation issued three cycles before the delete, and a gap of three is never
-       issued, so those reports are never valid there. ``engine0_floor_pull_up`` runs the floor at
-       level 2 against level 3's report (two cycles apart), with the floor's low age bits at both
-       values; this mutant passes it. Reasoned, not proved.
    * - ``heap_entry``: bit 6 of the sweep address inverted (bid, control)
-     - Survives. The counter reads its own inverted bit, so the sweep visits the addresses in
-       another order. Enumerating the sequence shows that it visits each of the 256 addresses once
-       and reaches 255 in the same cycle, so ``init_done`` rises in the same cycle and every node and
-       table word holds the same value at the end of the sweep. Nothing else reads the address.
+     - Survives. The register reads its own inverted bit, so the sweep visits the addresses in
+       another order (the address of step ``n`` is ``n`` with bit 6 inverted when ``n`` is even). It
+       visits each of the 256 addresses once and reaches 255 in the same cycle, so ``init_done``
+       rises in the same cycle and every node and table word holds the same value at the end of the
+       sweep. No operation and no table read runs during the sweep, and after it the address is not
+       selected. Reasoned, not proved.
    * - ``level_compute``: the ``adding && !chosen_empty`` term of the level 5 swap stuck at 0 (ask,
        control)
-     - Survives, for the reason above: at level 5 an add always finds its position empty, so the
-       swap is never taken in the design either. Reasoned, not proved.
+     - Survives, for the reason of the placing report above: at level 5 an add always finds its
+       position empty, so the swap is never taken in the design either. Reasoned, not proved.
 
 Open points
 -----------
 
-- Four survivors of the top's draw and six of the engine's draw above are reasoned unreachable,
-  not proved. By the same reasoning the floor entries 8 to 14 of the entry never change a target.
+- Four survivors of the top's draw and five of the engine's draw above are reasoned unreachable,
+  not proved; one of the engine's is proved. By the same reasoning the floor entries 8 to 14 of the
+  entry never change a target.
+- Emulating the engine draw's stuck floor bit at level 2's compare with the level 3 displaced
+  report (not a mutant of either draw) passed every run. By our reading it is also unreachable: that
+  report moves a node from level 3 to level 4 below the same level 2 position, so level 2's choice
+  does not change, and level 4's own report of the node places the delete one cycle later. A
+  directed case that pushes a re-added node out of level 3 two operations after its floor passed on
+  that copy, so it was not kept. The level 3 and level 5 moved-report forms failed only on the
+  design's own assertions, which the mutant check leaves out; whether the bench's checks alone catch
+  them was not run.
+- The mutated-copy checks of the tie rule ran the 20 ``tie_rule.txt`` cases alone, not the other
+  runs, on the mixed copies. The ECO revision's coverage, its gate-level runs and its engine
+  configuration (``signoff/engine.toml`` with the patch) were not run here.
 - ``A counter clear and an event in the same cycle leave the counter at zero`` (interface
   specification, Register ring) is not aimed at: the cycle in which a clear reaches the core
   cannot be placed from the ports.
-- The saturation of a counter at 65535 is untested, because it does not fit the time budget of the
-  runs. A case that drove both dispatch reject counters to 65,535 with a reject on each lane in
-  every cycle, held them there through 40 more rejects and cleared one from saturation passed on
-  this RTL, and failed on a copy of the counter that wraps. It made the cases run 137,184 cycles
-  long (the watchdog stops a run at 150,000) and the ten runs took 42 s in the sign-off command's
-  bench check, over the 40 s budget, so the case was left out.
+- The saturation of a counter at 65535 runs only in ``make bench-long``, outside the sign-off
+  command's bench check, because it needs about 66,000 cycles. It covers the dispatch reject
+  counters of node 0; the engine counters share the counter module but are not driven to
+  saturation.
 - Reads decided up to the third ring edge after ``rst_n`` falls may bring the value from before
   the reset. A read buffer that is still full at that edge may by our reading answer at the fourth
   edge when ``rst_n`` falls just before a ring edge. The bench would report that as a failure, but

@@ -1274,25 +1274,19 @@ module sorter_tb;
     end
   endtask
 
-  // Delete every level of a book, best level first, so that every node it held becomes the root and is published
+  // Delete every level of a book in the order in which the levels become its root, so that every node it
+  // held is published. A copy of the model gives that order, which at equal price follows the tie rule.
   task automatic drain_book(int lane, bit side, int instrument);
+    book_model ahead;
     int book;
-    int prices [$];
-    int slots [$];
     book = book_of(instrument, side);
     quiet();
-    for (int position = 1; position < POSITIONS; position++) begin
-      if (!model.is_empty(book, position)) begin
-        int index;
-        index = 0;
-        while (index < prices.size() && (side ? prices[index] <= model.price[book][position]
-                                               : prices[index] >= model.price[book][position])) index++;
-        prices.insert(index, model.price[book][position]);
-        slots.insert(index, model.slot[book][position]);
-      end
-    end
-    foreach (slots[index]) begin
-      void'(push_event(lane, event_word(1'b1, side, instrument, slots[index], 0, 1'b0)));
+    ahead = new model;
+    while (ahead.levels[book] > 0) begin
+      logic [63:0] word;
+      word = event_word(1'b1, side, instrument, ahead.slot[book][1], 0, 1'b0);
+      void'(ahead.apply(word, lane));
+      void'(push_event(lane, word));
       while (lane_queue[lane].size() > 6) @(cycle_done);
     end
   endtask
@@ -1328,7 +1322,8 @@ module sorter_tb;
         return;
       end
       if (other == 63 || model.present[book][other]) continue;
-      void'(push_event(lane, event_word(1'b0, side, instrument, other, side ? 32767 : 0, 1'b0)));
+      // implied, so that it is the worst level under either tie rule
+      void'(push_event(lane, event_word(1'b0, side, instrument, other, side ? 32767 : 0, 1'b1)));
       void'(push_event(lane, event_word(1'b1, side, instrument, root_slot, 0, 1'b0), -1, last_tag, gap));
       void'(push_event(lane, event_word(1'b0, side, instrument, root_slot, root_price, root_implied), -1, last_tag, 4));
       void'(push_event(lane, event_word(1'b1, side, instrument, other, 0, 1'b0), -1, last_tag, 4));
@@ -1974,6 +1969,37 @@ module sorter_tb;
           check_counter(instrument, number);
         end
       end
+      "rejects": begin
+        // rejects COUNT: COUNT events for unserved instruments on each lane, back to back
+        count = $sscanf(line, "%s %d", command, number);
+        if (count != 2) begin
+          fail($sformatf("%s: cannot read rejects line", where));
+          return;
+        end
+        for (int index = 0; index < number; index++) begin
+          for (lane = 0; lane < 2; lane++) begin
+            void'(push_event(lane, event_word(random_below(2), random_below(2), SERVED_INSTRUMENTS + random_below(32),
+                                              random_below(64), random_below(32768), random_below(2))));
+          end
+          while (lane_queue[0].size() > 6 || lane_queue[1].size() > 6) @(cycle_done);
+        end
+      end
+      "expect": begin
+        // expect NODE REGISTER VALUE: the model's count at this point, so that a case keeps its aim
+        int node;
+        int register_number;
+        int value;
+        count = $sscanf(line, "%s %d %d %d", command, node, register_number, value);
+        if (count != 4) begin
+          fail($sformatf("%s: cannot read expect line", where));
+          return;
+        end
+        quiet();
+        if (model.read_counter(node, register_number) != value) begin
+          fail($sformatf("%s: model counts %0d at node %0d register %0d, the case expects %0d", where,
+                         model.read_counter(node, register_number), node, register_number, value));
+        end
+      end
       "sync": begin
         quiet();
         gen_sync();
@@ -1993,12 +2019,16 @@ module sorter_tb;
     endcase
   endtask
 
+  // The list of case files is tests/cases/cases.txt, or another list given by +cases=FILE
   task automatic test_cases();
     int list;
+    string list_path;
     string path;
-    list = $fopen("tests/cases/cases.txt", "r");
+    list_path = "tests/cases/cases.txt";
+    void'($value$plusargs("cases=%s", list_path));
+    list = $fopen(list_path, "r");
     if (list == 0) begin
-      fail("cannot open tests/cases/cases.txt");
+      fail($sformatf("cannot open %s", list_path));
       return;
     end
     while (!$feof(list)) begin
