@@ -28,6 +28,8 @@ export PLATFORM_DIR KIT_LEFS KIT_LIBS_SLOW KIT_LIBS_FAST KIT_LIBS_TYPICAL MACRO_
 include tools/tools.mk
 include scripts/checks.mk
 include tools/equivalence.mk
+include scripts/loop.mk
+include tests/long.mk
 
 # SOURCES
 # The memories' behavioural models are read and kept as black boxes.

@@ -34,7 +34,12 @@ and the test or run that covers it. The status column says what has been run.
      - The sweep also writes every node word as empty, 256 cycles, before ``ev*_ready`` rises.
      - Core reset in mid-traffic, then adds and deletes against the model; gate simulation from
        random starts; four-state simulation with no X on ``up*_data`` after eight adds.
-     - bench case passes (commit 6d4e43f); gate runs from three random starts and all ones pass (engine-so5)
+     - bench case passes (commit 6d4e43f); DR-2's case file alone on sorter-so3's top netlist
+       with six engine-so5 netlists (``make dr2-gatesim``, bench of 075844f) passes from three
+       random starts and all ones, 12,389 cycles and 40 updates each, and fails with engine 0's
+       core reset tied off. Weakness: the case checks only what reaches the root, and it still
+       passed with the ask level-3 left node memory never written. A missing node sweep is caught
+       by the four-state run
    * - DR-3
      - With equal prices a displaced node passes a tied child and moves two levels in one add, so
        a later delete looks in the wrong place.
@@ -72,7 +77,10 @@ and the test or run that covers it. The status column says what has been run.
      - Every merge stage is a two-entry elastic buffer with a registered ready.
      - Top-row engines streaming while ``up0_ready`` drops for random single cycles, with an update
        count; timing report from ``up*_ready``.
-     - bench case passes (commit 6d4e43f); ``up*_ready`` paths met in sorter-so3's slack check
+     - bench case passes (commit 6d4e43f); every path from ``up0_ready`` and ``up1_ready`` on
+       sorter-so3 (``make dr7-timing``): 34 endpoints each, all in the east output buffers (east of
+       x = 471.9 of 559.9 um), setup +26.3 ps at SS and +188.4 at FF, hold +57.6 ps at SS and +27.1
+       at FF. With the ready inputs 400 ps later it fails, as it must
    * - DR-8
      - Deleting the last level leaves the root's fields unchanged and sends no update; clearing them
        hides a later add of (0, 0, outright).
