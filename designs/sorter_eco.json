@@ -1,0 +1,119 @@
+{
+  "top": "sorter",
+  "files": [
+    "build/engine_eco/src/rtl/sorter_pkg.sv",
+    "build/engine_eco/src/rtl/clock_gate.sv",
+    "build/engine_eco/src/rtl/sync_2ff.sv",
+    "build/engine_eco/src/rtl/reset_sync.sv",
+    "build/engine_eco/src/rtl/sram_sp.sv",
+    "build/engine_eco/src/rtl/sram_2p.sv",
+    "build/engine_eco/src/rtl/level_compute.sv",
+    "build/engine_eco/src/rtl/flop_level.sv",
+    "build/engine_eco/src/rtl/macro_level_control.sv",
+    "build/engine_eco/src/rtl/macro_level.sv",
+    "build/engine_eco/src/rtl/split_macro_level.sv",
+    "build/engine_eco/src/rtl/event_fifo.sv",
+    "build/engine_eco/src/rtl/move_history.sv",
+    "build/engine_eco/src/rtl/heap_entry.sv",
+    "build/engine_eco/src/rtl/heap_publisher.sv",
+    "build/engine_eco/src/rtl/heap_pipeline.sv",
+    "build/engine_eco/src/rtl/update_fifo.sv",
+    "build/engine_eco/src/rtl/event_counter.sv",
+    "build/engine_eco/src/rtl/ring_bridge.sv",
+    "build/engine_eco/src/rtl/ring_node.sv",
+    "build/engine_eco/src/rtl/engine.sv",
+    "build/engine_eco/src/rtl/lane_buffer.sv",
+    "build/engine_eco/src/rtl/dispatch.sv",
+    "build/engine_eco/src/rtl/spine_stage.sv",
+    "build/engine_eco/src/rtl/merge_stage.sv",
+    "build/engine_eco/src/rtl/sorter.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.853,
+      "target_ns": 0.853
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "sorter_tb",
+    "files": [
+      "build/engine_eco/src/model/book_model.sv",
+      "tb/sorter_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/cases.txt",
+      "tests/cases/dr01_issue_gaps.txt",
+      "tests/cases/dr02_reset_mid_traffic.txt",
+      "tests/cases/dr03_displaced_ties.txt",
+      "tests/cases/dr04_delete_in_flight.txt",
+      "tests/cases/dr05_split_lanes.txt",
+      "tests/cases/dr06_full_pipeline.txt",
+      "tests/cases/dr07_east_drops.txt",
+      "tests/cases/dr08_empty_flag.txt",
+      "tests/cases/dr09_unserved.txt",
+      "tests/cases/dr10_merge_fairness.txt",
+      "tests/cases/ordering.txt",
+      "tests/cases/full_book.txt",
+      "tests/cases/tracking.txt",
+      "tests/cases/tie_rule.txt"
+    ],
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=burst",
+      "+test=cases",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=stall +seed=4",
+      "+test=reset_core +seed=5",
+      "+test=reset_ring +seed=6",
+      "+test=reset_transfer +seed=7"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "build/engine_eco/src/model/book_model.sv",
+  "macros": [
+    "engine",
+    "fakeram7_64x28",
+    "fakeram7_128x64",
+    "fakeram_256x64",
+    "fakeregfile_64x64",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/sorter.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,30 @@
+source flow/lib/common.tcl
+source flow/$block/setup.tcl
+set build $::env(ECO_BUILD)
+# A top of the ECO revision times against the ECO engine's views.
+if {[info exists ::env(ECO_HARD_BLOCKS)]} {
+  proc extra_lefs {} {
+    return [lmap name $::hard_blocks { string cat $::env(ECO_HARD_BLOCKS)/abstract/$name.lef }]
+  }
+  proc extra_libs {corner} {
+    return [lmap name $::hard_blocks { string cat $::env(ECO_HARD_BLOCKS)/abstract/${name}_$corner.lib }]
+  }
+}
+set corner $::env(FLOW_CORNER)
+file mkdir $build/abstract
+
+read_kit $corner
+read_db $build/$abstract_source.odb
+# Without port drivers, which write_timing_model would count into every arc, and with scan_en free
+set ::sdc_view 1
+set ::clock_tree_built 1
+read_constraints func
+set_layers_and_rc
+set_propagated_clock [all_clocks]
+read_spef $build/$abstract_source.spef
+
+# Timing of one corner a session, and the LEF once
+write_timing_model -library_name ${block}_$corner $build/abstract/${block}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $build/abstract/$block.lef
+}

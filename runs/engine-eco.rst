@@ -1,0 +1,245 @@
+Engine ECO: outright ahead of implied at equal price
+====================================================
+
+The ECO revision of the engine takes the routed base (``build/engine/6_final.odb``) and changes the
+heap compare so that, at equal price, an outright node ranks ahead of an implied one. The RTL change
+is ``eco/outright_first.patch``, which ``make engine-eco`` applies to a copy of ``rtl/`` and
+``model/`` in ``build/engine_eco/src``. The copy is synthesized with the base's script and settings,
+and ``flow/engine/eco.tcl`` patches the routed database. Run engine-eco1 is that stage on the base
+as rebuilt at f745628 (15 ps of hold padding on the scan inputs), and engine-eco-so1 is the whole
+sign-off of its result.
+
+How the patch is found
+----------------------
+
+The ECO synthesis and the routed base are simulated side by side, 2,048 patterns at once, with every
+register, memory output and input port given the same random value in both. Registers keep their
+names, so each register input, memory input and output port is compared by name.
+
+- With uniform patterns the database equals the base synthesis at all 13,892 ends. The ECO synthesis
+  differs in 18 registers of the entry (322 bits: queue copies, counts, credit). The entry's RTL is
+  the same in both revisions, so the two syntheses resolved states that the design never reaches in
+  different ways. The ECO leaves these registers as they are.
+- With patterns in which any two compared nodes tie in price half the time, or differ in the lowest
+  price bit alone, 2,879 register inputs and 8 memory pins take a new value.
+- Copying the new fan-in of those ends, cut where a net of the database has the same value, would
+  bring 2,044 gates. That is far over the limit of 300, so the cones are not copied.
+
+Every compare that the tie rule touches is ``is_better`` between two 28-bit nodes. The new rule is
+the same compare over ``{price, outright}``, one bit longer. A comparator's value turns on its
+lowest bits only when the higher bits are equal, and then only through ``a0 & ~b0`` (bid) or
+``~a0 & b0`` (ask), so the lowest price bits that it reads can carry the new bit. With
+``x = ~a.implied & b.implied``:
+
+- bid: ``a0' = a0 | (x & ~b0)`` and ``b0' = b0 & ~x``;
+- ask: ``a0' = a0 & ~(x & b0)`` and ``b0' = b0 | x``.
+
+Each is one AO31 or OA31 on the first operand's side and one AOI21, OAI21, AO21 or OA21 on the
+second's, in front of the comparator's own gates, in the polarity that each pin reads.
+
+The script finds each comparator in the database by simulation: with every node of a level's token,
+left and right group equal, the nets that carry a group's bit are found by value, and a comparator
+is the set of gates whose inputs come from its two groups' price bits alone. There is one comparator
+for each of the 32 compares (token against left, token against right, right against left in levels
+1 to 5 of both pipelines, and token against root in level 0), of 15 to 25 gates each, with 2 or 3
+pins on a lowest price bit. The implied flags are those of the same nodes that the comparator reads.
+
+Most flags arrived 15 to 150 ps after the price bits, because synthesis built their selection off
+the loop. Where the flag is later, the script copies the gates that select the price bit, with the
+flag's registers or memory pins in place of the price bit's and the selects shared; at the flop
+levels that is a 16- or 32-way selection.
+
+Before any layout, the patched netlist is simulated against the ECO synthesis on 2,048 fresh tie
+patterns. Engine-eco2 matched at every end but the entry's 18 registers, which it leaves unchanged.
+The check fails on a bad patch: engine-eco1's script with the ask rule on the bid side's level 3
+left 391 ends different.
+
+The first patch (engine-eco1) was wrong, and this check did not see it. It used ``a0' = a0 | x`` on
+the bid side (``a0' = a0 & ~x`` on the ask side), which also makes ``a`` win when its price is one
+lower in the lowest bit alone and ``x`` holds. The tie patterns then drew every price either equal
+to another or unrelated, so two prices that differ in the lowest bit alone came up about once in
+16,000 patterns. Sign-off's equivalence found it::
+
+   FAIL  equiv        4 of 6 items passed, 2001 s
+           fail registers: 3568 of 12540 registers' next states differ from the synthesised netlist
+           fail macros: 8 of 1318 macro inputs differ from the synthesised netlist: u_bid.u_level5.u_nodes.g_256x64.u_macro/addr_in[0], ...
+   ERROR power        0 of 1 items passed, 2054 s
+           error run: the workload test=workload fails on the final netlist: BENCH FAIL: 21 errors
+
+Engine-eco2 takes the other operand's bit into the first operand's term, and half of the tie
+patterns now make the second value equal to the first above the lowest bit.
+
+Layout
+------
+
+Fill is taken out, the new cells are placed at their comparators and legalized with every other
+cell locked, the touched nets are routed again (incremental global route, their wires removed,
+detailed route) and fill is put back. Then cells on the worst paths are sized one at a time, where
+the larger cell fits in its place. The stock setup repair was tried first and resized 1,326 to 6,241
+cells, so it is not used.
+
+.. list-table:: Engine-eco2
+   :header-rows: 1
+
+   * - Change
+     - Instances
+   * - Added: tie terms and inverters
+     - 88
+   * - Added: copies of flag selections
+     - 133
+   * - Spares taken (connected, not moved)
+     - 6
+   * - Resized (one of them a spare)
+     - 4
+   * - Moved
+     - 0
+   * - Removed
+     - 0
+   * - Added, resized and moved
+     - 225 (limit 300)
+
+No flop is added and the scan chains are untouched. The router left no violation.
+
+Spare islands
+-------------
+
+Each island holds four NAND2, four NOR2, three AOI21, three OAI21, two AOI22, two OAI22, three XNOR2
+and four INV. A tie term needs an AOI21 or OAI21, or an AO21 or OA21 where only one polarity of the
+price bit exists, and sometimes an inverter. The islands hold no AND, OR or multiplexer cell; these
+can be made from NAND, NOR, AOI22 or OAI22 and an inverter, at one more stage on the loop.
+
+.. list-table:: Compares against the nearest island (farthest comparator, Manhattan distance)
+   :header-rows: 1
+
+   * - Level
+     - Bid
+     - Ask
+   * - 0
+     - 28.5 um (flops_west)
+     - 24.6 um (flops_east)
+   * - 1
+     - 6.1 um (flops_west)
+     - 9.0 um (flops_east)
+   * - 2
+     - 18.2 um (bid_level3)
+     - 28.2 um (ask_level3)
+   * - 3
+     - 2.3 um (bid_level3)
+     - 5.4 um (ask_level3)
+   * - 4
+     - 11.3 um (bid_level3)
+     - 11.3 um (ask_level3)
+   * - 5
+     - 12.1 um (bid_level4)
+     - 15.9 um (ask_level4)
+
+Only the level 3 islands and the two flop islands stand beside compare logic. The level 4 and 5
+islands sit at the north ends of their memories, 12 to 16 um from their own level's comparators,
+and no island is near levels 0 and 2. In the first trials a spare up to 20 um away cost 15 to 25 ps
+on the loop, so the script takes a spare only within 6 um and places a new cell otherwise. The ECO
+therefore needed far more than the spares: 6 spares served, and 221 cells are new, 133 of them the
+flag selections, built of multiplexing gates that no island holds, and 32 of them AO31 or OA31,
+which no island holds either.
+
+Loop paths
+----------
+
+Worst setup slack at the slow corner, with OCV and uncertainty, of the paths through the compare
+pins that the patch moves, from the flow's extraction in the ECO stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Compare paths (ps)
+     - Worst setup (ps)
+     - Worst hold (ps)
+   * - base (engine at f745628)
+     - +52.3
+     - +31.6
+     - +8.4
+   * - engine-eco1 (wrong patch)
+     - +15.1
+     - +15.1
+     - +8.4
+   * - engine-eco2
+     - -4.4
+     - -4.4
+     - +8.4
+   * - engine-eco-so2 (sign-off, on engine-eco2)
+     -
+     - +4.6
+     - +7.2 (FF)
+
+In earlier runs the flow's figure lay about 5 ps under sign-off's (engine-r12 +28.2 ps against
+engine-so4 +33.8 ps), so engine-eco2's -4.4 ps is at the limit either way. Its worst path runs in
+the ask pipeline from the level 0 operation register through the root's selection and a tie term
+into the level 0 comparator, and ends at a root register. No register is added, so the latency
+stays at 13 cycles.
+
+Trials with the first patch's formula, on the base before its last rebuild, all figures from the
+flow's own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Cells added
+     - Worst setup (ps)
+   * - Tie terms only, flags as found, spares within 20 um
+     - 60 (17 spares)
+     - -167.9
+   * - With copied flag selections
+     - 180 (16 spares)
+     - -44.2
+   * - Spares within 6 um only
+     - 190 (6 spares)
+     - -25.4
+   * - Stock setup repair after placement
+     - 201 (1,326 resized)
+     - -0.2
+   * - Sizing one cell at a time, cells allowed to move
+     - 201 (34 resized, 13 moved)
+     - +4.6
+
+Sign-off
+--------
+
+Engine-eco-so1 ran every group on engine-eco1 and was stopped after the failures above; it passed
+placement, size, structure, design, lvs, crossings, electrical, parasitics, slack, corners, grid,
+routing and coverage, and failed frozen only on an exception (fill) that matched no change, which
+the configuration no longer lists.
+
+Engine-eco-so2 ran the groups that engine-eco-so1 failed or that engine-eco2 moves, on engine-eco2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - frozen (ports, pins, pin order, outline, clock tree, placement)
+     - PASS, 6 of 6
+   * - equiv (against the ECO synthesis, scan held off)
+     - PASS, 6 of 6
+   * - bench (patched RTL, ten runs)
+     - PASS, 14 of 14
+   * - slack (both modes, SS and FF)
+     - PASS, 48 of 48: setup +4.6 ps (func, SS), hold +7.2 ps (func, FF)
+   * - power, goals
+     - the workload passed on the final netlist (BENCH PASS, 100% lane accept, 9,541 cycles); the
+       power figure and the goal on ``cells_added + cells_resized + cells_moved`` had not been
+       reported when this record was written
+
+The whole run on engine-eco2 (mutants, coverage, gate simulation, drc, lvs, rtl and the rest) was
+not run; engine-eco-so1's passes on engine-eco1 stand for the groups that the patch's formula does
+not change, which is an assumption, not a result. ``record`` has no rows for engine_eco in
+``runs/signoff.csv``.
+
+What was not run
+----------------
+
+- The project's own checks (scan shift, four-state reset, flat timing with the top, targets) run on
+  ``build/engine`` only; they were not run on the ECO revision.
+- The top was not built with the ECO revision's views.
+- The entry's 18 registers that the two syntheses resolve differently are compared by sign-off's
+  equivalence against the ECO synthesis; the ECO stage only shows that it leaves them as they are.
