@@ -28,6 +28,8 @@ export PLATFORM_DIR KIT_LEFS KIT_LIBS_SLOW KIT_LIBS_FAST KIT_LIBS_TYPICAL MACRO_
 include tools/tools.mk
 include scripts/checks.mk
 include tools/equivalence.mk
+include eco/eco.mk
+include eco/sorter_eco.mk
 include scripts/loop.mk
 include tests/long.mk
 
@@ -255,29 +257,34 @@ equivalence-sorter: build/sorter/5_2_route.odb
 	$(call equivalence,sorter,build/sorter/5_2_route.v,$(SORTER_RTL),$(MACROS) engine,build/sorter/equivalence,scan_en: 0)
 
 # HAND-OFF
-# GDS, LEF, Liberty of each corner, netlist, SPEF and SDC of both levels
+# GDS, LEF, Liberty of each corner, netlist, SPEF and SDC of both levels in both revisions: base/ holds
+# the frozen design, eco/ the outright-first revision.
 HANDOFF := build/handoff
-handoff: build/engine/6_final.gds build/engine/abstract/engine.lef build/sorter/6_final.gds build/sorter/abstract/sorter.lef
+HANDOFF_LEVELS := base/engine:build/engine base/sorter:build/sorter eco/engine:build/engine_eco eco/sorter:build/sorter_eco
+handoff: build/engine/6_final.gds build/engine/abstract/engine.lef build/sorter/6_final.gds build/sorter/abstract/sorter.lef \
+  build/engine_eco/6_final.gds build/engine_eco/abstract/engine.lef build/sorter_eco/6_final.gds build/sorter_eco/abstract/sorter.lef
 	rm -rf $(HANDOFF)
-	for level in engine sorter; do \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp build/$$level/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
-	  cp build/$$level/abstract/$$level.lef $(HANDOFF)/$$level/$$level.lef; \
-	  for corner in slow typical fast; do cp build/$$level/abstract/$${level}_$$corner.lib $(HANDOFF)/$$level/; done; \
-	  cp build/$$level/6_final.v $(HANDOFF)/$$level/$$level.v; \
-	  cp build/$$level/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
-	  cp constraints/$$level.sdc $(HANDOFF)/$$level/$$level.sdc; \
-	  cp build/$$level/6_final.sdc $(HANDOFF)/$$level/$${level}_func_as_built.sdc; \
+	for entry in $(HANDOFF_LEVELS); do \
+	  out=$(HANDOFF)/$${entry%%:*}; folder=$${entry#*:}; level=$$(basename $$out); \
+	  mkdir -p $$out; \
+	  cp $$folder/6_final.gds $$out/$$level.gds; \
+	  cp $$folder/abstract/$$level.lef $$out/$$level.lef; \
+	  for corner in slow typical fast; do cp $$folder/abstract/$${level}_$$corner.lib $$out/; done; \
+	  cp $$folder/6_final.v $$out/$$level.v; \
+	  cp $$folder/6_final.spef $$out/$$level.spef; \
+	  cp constraints/$$level.sdc $$out/$$level.sdc; \
+	  cp $$folder/6_final.sdc $$out/$${level}_func_as_built.sdc; \
 	done
-	ls -l $(HANDOFF)/*
+	ls -l $(HANDOFF)/*/*
 
 # SIGN-OFF
-# From a clean checkout: every level to GDS, the engine's sign-off, then the top's, which needs the
-# engine's run on the same GDS, then the project's own checks. Every step runs; the first failure sets
-# the exit code. PROJECT_CHECKS names the project's check targets.
+# From a clean checkout: every level of both revisions to GDS, the engines' sign-off side by side, then
+# the tops', which need their engine's run on the same GDS, then the project's own checks on each
+# revision. Every step runs; the first failure sets the exit code. PROJECT_CHECKS names the project's
+# check targets.
 SIGNOFF_OUT ?= build/signoff
-SIGNOFF_JOBS ?= 8
-PROJECT_CHECKS ?= checks
+SIGNOFF_JOBS ?= 7
+PROJECT_CHECKS ?= checks checks-eco
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
 signoff-engine: build/engine/6_final.gds
@@ -285,12 +292,16 @@ signoff-engine: build/engine/6_final.gds
 signoff-sorter: build/sorter/6_final.gds
 	signoff run signoff/sorter.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/sorter -D engine_report=$(SIGNOFF_OUT)/engine/report.json
 project-checks:
-	$(MAKE) --no-print-directory $(PROJECT_CHECKS)
-signoff: build/engine/6_final.gds build/sorter/6_final.gds handoff
 	failed=0; \
-	for target in signoff-engine signoff-sorter project-checks; do \
+	for target in $(PROJECT_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target || { failed=1; echo "$$target failed"; }; \
 	done; \
+	exit $$failed
+signoff: build/engine/6_final.gds build/sorter/6_final.gds build/engine_eco/6_final.gds build/sorter_eco/6_final.gds handoff
+	failed=0; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-engine signoff-engine-eco || { failed=1; echo "an engine's sign-off failed"; }; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-sorter signoff-sorter-eco || { failed=1; echo "a top's sign-off failed"; }; \
+	$(MAKE) --no-print-directory project-checks || failed=1; \
 	exit $$failed
 
 # CI

@@ -7,8 +7,9 @@ foreach lef [concat $::env(KIT_LEFS) $::env(MACRO_LEFS)] {
 }
 set libs [concat $::env(KIT_LIBS_SLOW) $::env(MACRO_LIBS)]
 if {$block eq "sorter"} {
-  read_lef build/engine/abstract/engine.lef
-  lappend libs build/engine/abstract/engine_slow.lib
+  set engine_views [expr {[info exists ::env(CHECK_ENGINE_BUILD)] ? $::env(CHECK_ENGINE_BUILD) : "build/engine"}]/abstract
+  read_lef $engine_views/engine.lef
+  lappend libs $engine_views/engine_slow.lib
 }
 foreach lib $libs {
   read_liberty $lib

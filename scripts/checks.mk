@@ -6,11 +6,17 @@ CHECKS := build/checks
 CHECK_LAYOUT_TOOL ?= openroad
 CHECK_LAYOUT = $(CHECK_LAYOUT_TOOL) -no_init -no_splash -threads $(CHECK_THREADS) -exit
 CHECK_SIGNOFF ?= build/signoff
-CHECK_ENGINE_DEF ?= $(lastword $(sort $(wildcard build/engine/[0-9]_*.def)))
-CHECK_SORTER_DEF ?= $(lastword $(sort $(wildcard build/sorter/[0-9]_*.def)))
+# A revision: its build folders, its runs' folders under CHECK_SIGNOFF, and the top's design file
+CHECK_ENGINE_BUILD ?= build/engine
+CHECK_SORTER_BUILD ?= build/sorter
+CHECK_ENGINE_RUN ?= engine
+CHECK_SORTER_RUN ?= sorter
+CHECK_SORTER_DESIGN ?= sorter
+CHECK_ENGINE_DEF ?= $(lastword $(sort $(wildcard $(CHECK_ENGINE_BUILD)/[0-9]_*.def)))
+CHECK_SORTER_DEF ?= $(lastword $(sort $(wildcard $(CHECK_SORTER_BUILD)/[0-9]_*.def)))
 CHECK_CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)
 CHECK_MACRO_MODELS = $(wildcard rtl/macros/*.sv)
-CHECK_SORTER_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/sorter.json"))["files"]))')
+CHECK_SORTER_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/$(CHECK_SORTER_DESIGN).json"))["files"]))')
 ENGINE_SCAN_CHAINS := 11
 SORTER_SCAN_CHAINS := 65
 FLAT_MODES := func shift
@@ -18,14 +24,22 @@ FLAT_CORNERS := SS TT FF
 
 # Every check runs, whatever the others give; the bad inputs come last, as they use the flat timing
 # inputs and the engine's table.
-CHECK_TARGETS := check-scan check-fourstate check-flat-timing check-targets check-bad-cases
-.PHONY: checks $(CHECK_TARGETS)
+CHECK_TARGETS ?= check-scan check-fourstate check-flat-timing check-targets check-bad-cases
+.PHONY: checks checks-eco $(CHECK_TARGETS)
 checks:
 	failed=0; \
 	for target in $(CHECK_TARGETS); do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || { failed=1; echo "$$target failed"; }; \
 	done; \
 	exit $$failed
+
+# The ECO revision: the same checks on the ECO engine and the top that places it. The bad inputs are
+# the base's.
+checks-eco:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks CHECKS=build/checks-eco \
+	  CHECK_ENGINE_BUILD=build/engine_eco CHECK_SORTER_BUILD=build/sorter_eco \
+	  CHECK_ENGINE_RUN=engine_eco CHECK_SORTER_RUN=sorter_eco CHECK_SORTER_DESIGN=sorter_eco \
+	  CHECK_TARGETS="check-scan check-fourstate check-flat-timing check-targets"
 
 # The kit's cell models come in the RVT flavour only. LVT and SLVT cells have the same function, so
 # the simulation copy of a netlist names each cell's RVT twin.
@@ -35,7 +49,7 @@ endef
 
 define need_layouts
 	test -n "$(CHECK_ENGINE_DEF)" -a -n "$(CHECK_SORTER_DEF)" \
-	  || { echo "FAIL $@: no layout of each level under build/engine and build/sorter"; exit 1; }
+	  || { echo "FAIL $@: no layout of each level under $(CHECK_ENGINE_BUILD) and $(CHECK_SORTER_BUILD)"; exit 1; }
 endef
 
 # SCAN SHIFT
@@ -68,8 +82,8 @@ check-scan:
 # kit's cell model in RTL too.
 check-fourstate:
 	mkdir -p $(CHECKS)/fourstate
-	test -f build/engine/synth.v -a -f build/sorter/synth.v || { echo "FAIL $@: no synthesized netlist of each level"; exit 1; }
-	$(call rvt_copy,build/engine/synth.v,$(CHECKS)/fourstate/engine_synth.v)
+	test -f $(CHECK_ENGINE_BUILD)/synth.v -a -f build/sorter/synth.v || { echo "FAIL $@: no synthesized netlist of each level"; exit 1; }
+	$(call rvt_copy,$(CHECK_ENGINE_BUILD)/synth.v,$(CHECKS)/fourstate/engine_synth.v)
 	$(call rvt_copy,build/sorter/synth.v,$(CHECKS)/fourstate/sorter_synth.v)
 	failed=0; \
 	$(call check_simulate,fourstate_tb,$(CHECK_CELL_MODELS) $(CHECK_SORTER_RTL) $(CHECK_MACRO_MODELS) tests/fourstate/fourstate_tb.sv,,,$(CHECKS)/fourstate/rtl.log) || failed=1; \
@@ -83,12 +97,12 @@ check-fourstate:
 # Each level's netlist and extracted parasitics from sign-off once both levels have been through it,
 # else from the flow's final layouts. Before the flow routes, the latest layouts with parasitics
 # estimated after placement stand in.
-CHECK_FINAL := $(foreach level,engine sorter,build/$(level)/6_final.v build/$(level)/6_final.spef)
+CHECK_FINAL := $(foreach build,$(CHECK_ENGINE_BUILD) $(CHECK_SORTER_BUILD),$(build)/6_final.v $(build)/6_final.spef)
 
 check-flat-timing:
 	$(need_layouts)
 	mkdir -p $(CHECKS)/flat
-	if ls $(CHECK_SIGNOFF)/engine/parasitics/*.spef $(CHECK_SIGNOFF)/sorter/parasitics/*.spef > /dev/null 2>&1; then \
+	if ls $(CHECK_SIGNOFF)/$(CHECK_ENGINE_RUN)/parasitics/*.spef $(CHECK_SIGNOFF)/$(CHECK_SORTER_RUN)/parasitics/*.spef > /dev/null 2>&1; then \
 	  echo "flat timing: sign-off's netlists and extracted parasitics" > $(CHECKS)/flat/source.txt; \
 	elif ls $(CHECK_FINAL) > /dev/null 2>&1; then \
 	  echo "flat timing: final netlists and extracted parasitics of the flow, $(CHECK_FINAL)" > $(CHECKS)/flat/source.txt; \
@@ -107,11 +121,11 @@ check-flat-timing:
 	  for corner in $(FLAT_CORNERS); do \
 	    case $$(cat $(CHECKS)/flat/source.txt) in \
 	      *sign-off*) \
-	        engine="$(CHECK_SIGNOFF)/engine/layout/final.v $(CHECK_SIGNOFF)/engine/parasitics/$$corner.spef"; \
-	        sorter="$(CHECK_SIGNOFF)/sorter/layout/final.v $(CHECK_SIGNOFF)/sorter/parasitics/$$corner.spef";; \
+	        engine="$(CHECK_SIGNOFF)/$(CHECK_ENGINE_RUN)/layout/final.v $(CHECK_SIGNOFF)/$(CHECK_ENGINE_RUN)/parasitics/$$corner.spef"; \
+	        sorter="$(CHECK_SIGNOFF)/$(CHECK_SORTER_RUN)/layout/final.v $(CHECK_SIGNOFF)/$(CHECK_SORTER_RUN)/parasitics/$$corner.spef";; \
 	      *final*) \
-	        engine="build/engine/6_final.v build/engine/6_final.spef"; \
-	        sorter="build/sorter/6_final.v build/sorter/6_final.spef";; \
+	        engine="$(CHECK_ENGINE_BUILD)/6_final.v $(CHECK_ENGINE_BUILD)/6_final.spef"; \
+	        sorter="$(CHECK_SORTER_BUILD)/6_final.v $(CHECK_SORTER_BUILD)/6_final.spef";; \
 	      *) \
 	        engine="$(CHECKS)/flat/engine/engine.v $(CHECKS)/flat/engine/placed.spef"; \
 	        sorter="$(CHECKS)/flat/sorter/sorter.v $(CHECKS)/flat/sorter/placed.spef";; \
@@ -128,13 +142,13 @@ check-flat-timing:
 check-targets:
 	$(need_layouts)
 	mkdir -p $(CHECKS)/targets
-	area=$$(awk '$$1 == "area" {print $$2}' build/engine/synth/results.txt); \
-	test -n "$$area" || { echo "FAIL $@: no synthesized area in build/engine/synth/results.txt"; exit 1; }; \
-	spef=$(CHECK_SIGNOFF)/engine/parasitics/SS.spef; [ $$spef -nt $(CHECK_ENGINE_DEF) ] || spef=; \
+	area=$$(awk '$$1 == "area" {print $$2}' $(CHECK_ENGINE_BUILD)/synth/results.txt); \
+	test -n "$$area" || { echo "FAIL $@: no synthesized area in $(CHECK_ENGINE_BUILD)/synth/results.txt"; exit 1; }; \
+	spef=$(CHECK_SIGNOFF)/$(CHECK_ENGINE_RUN)/parasitics/SS.spef; [ $$spef -nt $(CHECK_ENGINE_DEF) ] || spef=; \
 	CHECK_BLOCK=engine CHECK_DEF=$(CHECK_ENGINE_DEF) CHECK_SPEF=$$spef CHECK_SYNTH_AREA=$$area CHECK_OUT=$(CHECKS)/targets \
 	  $(CHECK_LAYOUT) scripts/check_targets.tcl > $(CHECKS)/targets/engine.log 2>&1 || failed=1; \
-	spef=$(CHECK_SIGNOFF)/sorter/parasitics/SS.spef; [ $$spef -nt $(CHECK_SORTER_DEF) ] || spef=; \
-	CHECK_BLOCK=sorter CHECK_DEF=$(CHECK_SORTER_DEF) CHECK_SPEF=$$spef CHECK_ENGINE_TABLE=$(CHECKS)/targets/engine.txt CHECK_OUT=$(CHECKS)/targets \
+	spef=$(CHECK_SIGNOFF)/$(CHECK_SORTER_RUN)/parasitics/SS.spef; [ $$spef -nt $(CHECK_SORTER_DEF) ] || spef=; \
+	CHECK_BLOCK=sorter CHECK_DEF=$(CHECK_SORTER_DEF) CHECK_SPEF=$$spef CHECK_ENGINE_BUILD=$(CHECK_ENGINE_BUILD) CHECK_ENGINE_TABLE=$(CHECKS)/targets/engine.txt CHECK_OUT=$(CHECKS)/targets \
 	  $(CHECK_LAYOUT) scripts/check_targets.tcl > $(CHECKS)/targets/sorter.log 2>&1 || failed=1; \
 	for level in engine sorter; do \
 	  echo "$$level: $$(sed -n 's/.*Reading DEF file: //p' $(CHECKS)/targets/$$level.log | head -1)"; \
