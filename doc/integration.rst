@@ -8,9 +8,34 @@ Views
 -----
 
 ``make handoff`` writes the hand-off views of both levels into ``build/handoff/``: GDS (the top
-merged with the engine), LEF, Liberty for the slow, typical and fast corners, the final netlist,
-SPEF for each corner and the SDC of both modes. The sorter is delivered as one hard block; the
-engine views are included for flat analysis.
+merged with the engine), LEF, Liberty for the slow, typical and fast corners (each written in a
+session of its own), the final netlist, SPEF and the SDC of both modes. The sorter is delivered as
+one hard block; the engine views are included for flat analysis.
+
+Revisions
+---------
+
+The block ships in two revisions, because the tie rule at equal price awaits the customer's
+confirmation of the exchange's priority. The chip takes one of them once the rule is confirmed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Heap order at equal price
+     - Views
+   * - base
+     - outright and implied levels tie
+     - ``build/handoff/base/engine``, ``build/handoff/base/sorter``
+   * - eco
+     - an outright level ranks ahead of an implied one
+     - ``build/handoff/eco/engine``, ``build/handoff/eco/sorter``
+
+The ECO revision is a metal and cell change of the routed engine: 225 cells added or resized in the
+price compares, with the clock tree, macros, pins and power grid unchanged. The top is the same
+routed top in both, with the same pins, floorplan, grid and timing budgets; only the engine's layout
+and timing views differ. The ECO engine keeps less setup margin inside (see the ECO's run record)
+and the same port budgets. Event-to-update latency is 13 cycles in both.
 
 Clocks
 ------
@@ -86,12 +111,13 @@ low in functional use and the timing views show no scan path at the functional p
 Power
 -----
 
-The block has one supply pair, VDD (0.7 V) and VSS. Its grid ends in vertical M9 straps of each rail
-every 5.4 um, and the chip feeds them from bumps on a 50 um grid from (25, 22.6) um in the block's
+The block has one supply pair, VDD (0.7 V) and VSS. Its grid ends in vertical M9 straps of each rail,
+2.0 um wide every 6 um, and the chip feeds them from bumps on a 50 um grid from (25, 22.6) um in the block's
 coordinates, VDD and VSS alternating in a checkerboard, so each rail's bumps stand 70.7 um apart
 diagonally. Each bump is taken as a 16 um pad that joins the M9 straps of its rail under it.
 
 The specification's 2.5% of static drop is shared as 1.0% inside each engine and 1.5% in the top.
 With the engines' workload power (99 mW each, an estimate resting on the memories' Liberty and the
-specification's memory figures) the engine's drop is 0.88% and the top's 3.05%, which misses its
-share (runs engine-so5 and sorter-so3 in runs/).
+specification's memory figures) the engine's drop is 0.88% and the top's 1.32% on VDD and 1.31% on
+VSS (the sign-off runs that the README's table names). M7 carries a VDD and VSS pair about every
+2.7 um, one centred on each engine's middle, where the engines' M6 pins join the top.
