@@ -75,7 +75,8 @@
       "tests/cases/ordering.txt",
       "tests/cases/full_book.txt",
       "tests/cases/tracking.txt",
-      "tests/cases/tie_rule.txt"
+      "tests/cases/tie_rule.txt",
+      "tests/cases/eco_survivors.txt"
     ],
     "timescale": "1ns/1ps",
     "plusargs": [

@@ -276,6 +276,12 @@ than planned because a lane was not ready.
        and the outright one as its right child, so that the pull-up from levels 1 to 5 decides. Each
        for bids and asks, and each book drained in root order.
      - Specification, Order; interface, Order (equal prices)
+   * - ``eco_survivors.txt``
+     - In one book of engine 0 on each side (eight levels), an add swaps in at level 2 index 2 and
+       pushes slot 0 to level 3 index 4. Six cycles later slot 2, which stands at level 3 index 0,
+       is deleted, so that its lookup meets the level 2 report of the push in the history copy two
+       cycles old. The book is then drained.
+     - Specification, Lookup and Move reports (ECO engine draw below)
 
 Results
 -------
@@ -562,12 +568,66 @@ taking 30.8 s of simulator time. The survivors:
      - Survives, for the reason of the placing report above: at level 5 an add always finds its
        position empty, so the swap is never taken in the design either. Reasoned, not proved.
 
+ECO engine draw
+~~~~~~~~~~~~~~~
+
+The ECO revision's engine configuration (``signoff/engine_eco.toml``) failed the mutant check in its
+first sign-off run: 25 of 30 caught (83.3%), where 26 are needed. Four of the five survivors match
+survivors of the base engine draw above in module, side and fault, and the patch changes only the
+compares, so we hold the same reasons for them:
+
+- ``heap_entry``: the full flag left out of the presence write-back (bid). Unreachable, because a
+  full book holds every slot from 0 to 62 and slot 63 never reaches an engine.
+- ``heap_pipeline``: bit 1 of the level of the level 5 placing report stuck at 0 (bid).
+- ``heap_entry``: the empty check left out of the flop lookup. We traced it in the check's mutated
+  netlist to the compare of level 2 index 0 (free count against 15), the base draw's position.
+- ``sorter_pkg``: bit 2 of the floor stuck at 1 in the age subtraction at level 2 (ask). We did not
+  trace which report's compare it sits in, so the proof of ``level2_tracking_reports.sby`` is not
+  claimed for it.
+
+The fifth survivor is new: in ``move_history``, bit 1 of the displaced slot of level 2's stored
+report, in the copy one cycle old, stuck at 1 (bid). A delete of a slot that differs from the
+displaced one only in bit 1 then matches that report when it is two cycles old at the lookup, and
+takes the displaced node's new position. The history takes precedence over the position tables, so
+only a delete whose node stands in a macro level and moved in no newer report shows it.
+``eco_survivors.txt`` builds that case (see Directed cases). We applied the fault by hand to a copy
+of the patched sources, with the stuck bit only in engine 0's bid history and the engine's own
+assertions removed, as the mutated netlist has none. In a sweep of transfer gaps of 0 to 9 cycles
+between the add and the delete only 6 showed it, as a drain that published slots 14, 15 and 2
+where the model expected 0, 14 and 15. The whole cases list, built as ``make bench-long`` builds
+it, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sources
+     - Cases run
+     - Result
+   * - base
+     - all, with ``eco_survivors.txt``
+     - BENCH PASS, 73,175 cycles
+   * - ECO (patched copy)
+     - all, with ``eco_survivors.txt``
+     - BENCH PASS, 73,175 cycles
+   * - ECO with the stuck bit
+     - all, with ``eco_survivors.txt``
+     - BENCH FAIL, three update errors in ``eco_displaced_slot_bid`` only
+
+The cases run grew from 73,046 to 73,175 cycles. The mutant check of ``signoff/engine_eco.toml``
+has not been run again with the new case, so the draw's figure is still 25 of 30. The ask case
+mirrors the bid one for a later draw; its own mutant was not applied.
+
 Open points
 -----------
 
 - Four survivors of the top's draw and five of the engine's draw above are reasoned unreachable,
-  not proved; one of the engine's is proved. By the same reasoning the floor entries 8 to 14 of the
-  entry never change a target.
+  not proved; one of the engine's is proved. Four survivors of the ECO engine draw match survivors
+  of the base engine draw and rest on the same reasoning, and the ECO draw has not been run again
+  with ``eco_survivors.txt``. By the same reasoning the floor entries 8 to 14 of the entry never
+  change a target.
+- ``eco_survivors.txt`` shows its fault only at a transfer gap of exactly 6 cycles between the add
+  and the delete. A change of the entry's or the spine's latency will move that gap without
+  failing the case.
 - Emulating the engine draw's stuck floor bit at level 2's compare with the level 3 displaced
   report (not a mutant of either draw) passed every run. By our reading it is also unreachable: that
   report moves a node from level 3 to level 4 below the same level 2 position, so level 2's choice
