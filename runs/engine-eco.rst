@@ -230,16 +230,47 @@ Engine-eco-so2 ran the groups that engine-eco-so1 failed or that engine-eco2 mov
        power figure and the goal on ``cells_added + cells_resized + cells_moved`` had not been
        reported when this record was written
 
-The whole run on engine-eco2 (mutants, coverage, gate simulation, drc, lvs, rtl and the rest) was
-not run; engine-eco-so1's passes on engine-eco1 stand for the groups that the patch's formula does
-not change, which is an assumption, not a result. ``record`` has no rows for engine_eco in
-``runs/signoff.csv``.
+Whole runs
+----------
+
+``make signoff`` from a clean checkout of e6a7b5e rebuilt the base and the ECO revision (the ECO
+stage gave the same 221 added and 4 resized cells) and ran the whole sign-off of each level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Figures
+   * - engine-eco-so3
+     - FAIL on mutants alone (28 groups passed)
+     - setup +4.6 ps, hold +7.2 ps; 225 cells added, resized or moved; static drop 0.88%;
+       99.2 mW; mutants 25 of 30 (83.3%, at least 85%) and 18 of 20 in control; latency 13
+       cycles
+   * - sorter-eco-so1
+     - FAIL on slack, levels and goals (27 groups passed)
+     - setup +32.9 ps and hold +10.6 ps at the top; minimum period 4.7 ps over the clock from the ECO engine view; static drop 1.32%; the levels check reads the failing engine run; the ECO cell goal cannot be measured at an unchanged top
+
+The ECO draw differs from the base draw, since the design differs. A directed case for one of its
+survivors (bit 1 of a displaced slot in the one-cycle-old report copy) was added after these runs
+and fails on that mutant by hand (Verification, Coverage and mutants); the sign-off figure was not
+rerun and stays at 25 of 30.
+
+The top's slack check failed on the ECO engine's timing view: its minimum period at
+``u_engine0/clk`` is 857.7 ps, 4.7 ps over the clock, at SS. The view is written from the flow's
+own extraction, on which the ECO engine reads -4.4 ps, while the engine's sign-off extraction reads
++4.6 ps. The worst path runs in the ask pipeline from the level 0 operation register through the
+root's selection and a tie term into the level 0 comparator, and no cell on it can be sized up in
+place. A fix needs more room on that path in the ECO stage (a second sizing pass or a buffer on the
+flag's selection), and then both ECO levels run again.
+
+Loop paths after the ECO, from ``make loop-paths`` on engine-eco-so3's database and extraction: the
+loop keeps at least +39.4 ps from the node memories' read data and the compare paths at least
++45.1 ps (base, engine-so6: +75.3 ps for both).
 
 What was not run
 ----------------
 
-- The project's own checks (scan shift, four-state reset, flat timing with the top, targets) run on
-  ``build/engine`` only; they were not run on the ECO revision.
-- The top was not built with the ECO revision's views.
+- Counter saturation (``make bench-long``) and the bench's proofs were run on the base sources only.
 - The entry's 18 registers that the two syntheses resolve differently are compared by sign-off's
   equivalence against the ECO synthesis; the ECO stage only shows that it leaves them as they are.

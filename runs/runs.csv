@@ -39,3 +39,12 @@ sorter-so2,ddcd703,sorter,sign-off,55.7,,9.8,,0,109515.9,16426,85.0,sign-off-clo
 engine-so5,9eaf9ab,engine,sign-off,31.8,,1.3,,0,12732.3,53056,73.0,sign-off-closure.rst
 sorter-r10,de933da,sorter,GDS,31.2,0.0,12.2,1,0,109495.8,16447,84.9,sign-off-closure.rst
 sorter-so3,de933da,sorter,sign-off,26.3,,12.2,,0,109495.8,16447,84.9,sign-off-closure.rst
+engine-r15,f745628,engine,GDS,31.6,0.0,8.4,1,0,12729.1,53087,73.0,second-closure.rst
+sorter-r11,425ca63,sorter,GDS,37.2,0.0,10.4,4,0,109559.9,16878,85.0,second-closure.rst
+engine-eco1,uncommitted,engine_eco,ECO,15.1,0.0,8.4,,0,,,,engine-eco.rst
+engine-eco2,41e097b,engine_eco,ECO,-4.4,-33.1,8.4,,0,12757.4,53308,73.2,engine-eco.rst
+engine-so6,e6a7b5e,engine,sign-off,40.8,,7.1,,0,12729.1,53087,73.0,second-closure.rst
+engine-eco-so3,e6a7b5e,engine_eco,sign-off,4.6,,7.2,,0,12757.4,53308,73.2,engine-eco.rst
+sorter-so4,e6a7b5e,sorter,sign-off,32.9,,10.6,,0,109559.9,16878,85.0,second-closure.rst
+sorter-eco-so1,e6a7b5e,sorter_eco,sign-off,32.9,,10.6,,0,109559.9,16878,85.0,engine-eco.rst
+engine-rel1,e6a7b5e,engine,release,40.8,,7.1,,0,12729.1,53087,73.0,second-closure.rst

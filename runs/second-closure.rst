@@ -97,3 +97,39 @@ router has the whole track grid and the pins' own access points, and both levels
 routing without a marker (engine-r15 and sorter-r11, ``5_2_route.drc.rpt``). Sign-off's routing
 check reruns the router's checker and traces every net afresh, so the clean result does not rest on
 the global route.
+
+Whole runs
+----------
+
+``make signoff`` from a clean checkout of e6a7b5e (lock compared) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Setup / hold
+     - Static drop
+   * - engine-so6
+     - SIGNOFF PASS
+     - +40.8 ps / +7.1 ps (FF, both modes)
+     - 0.88%
+   * - sorter-so4
+     - SIGNOFF PASS
+     - +32.9 ps / +10.6 ps
+     - 1.32%
+
+The engine's hold in shift mode at FF went from +1.3 ps (engine-so5) to +7.1 ps.
+
+The project's checks on the same layouts passed the scan shift of every chain, the four-state reset
+run and the floorplan targets. Flat timing failed hold at TT (-7.1 ps) and FF (-11.6 ps), on the
+paths from ``up1_ready`` into the east output buffer registers, which the top alone meets. Flat
+timing takes the port budgets from the mean arrival of every register, the engines' included, and
+the top's ready inputs carry only 15 ps of hold padding in the flow (25 ps cost their setup 0.2 ps
+at sign-off, sorter-so3). Sorter-r11, routed again with the new grid and the engine's new views, moved
+these paths from +2.9 ps (sorter-so3) into the miss.
+It stands in ``signoff/pending``; the fix is a placed hold buffer on each ready input's fan-out to
+the output buffers, judged on both views.
+
+``signoff run --release`` on the base engine (engine-rel1, same checkout, after engine-so6 had
+written its record) passed with 29 checks, its figures within 2% of the record.
