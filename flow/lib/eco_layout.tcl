@@ -232,8 +232,9 @@ proc eco::changes {before after} {
 # TARGETED SIZING
 # Up to count cells on the worst paths take the next drive strength of their family, or a faster
 # threshold flavour: on each worst path, the slowest stage that can still grow. A swap that does not
-# help, or that no longer fits where the cell stands, is taken back, so no cell moves. Sequential
-# cells stay as they are.
+# help, or that no longer fits where the cell stands, is taken back, so no cell moves, and the next
+# candidate is tried: a faster flavour keeps the cell's footprint, so it fits where a stronger drive
+# does not. Sequential cells stay as they are.
 proc eco::size_up {count margin} {
   set db [ord::get_db]
   set resized {}
@@ -250,7 +251,7 @@ proc eco::size_up {count margin} {
       if {$previous ne "" && [get_property $pin direction] eq "output"} {
         set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
         set delay [expr {$arrival - $previous}]
-        set bigger [bigger_master [[$inst getMaster] getName]]
+        set bigger [faster_masters [[$inst getMaster] getName]]
         if {$bigger ne "" && ![dict exists $tried [$inst getName]]
             && ![dict get [cell_function [[$inst getMaster] getName]] sequential]
             && ($best eq "" || $delay > $best_delay)} {
@@ -265,21 +266,42 @@ proc eco::size_up {count margin} {
     set old [[$best getMaster] getName]
     set place [$best getLocation]
     dict set tried [$best getName] 1
-    $best swapMaster [$db findMaster $best_master]
-    set after [get_property [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0] slack]
-    if {$after < $slack || [$best getLocation] ne $place || [catch {check_placement} message]} {
-      $best swapMaster [$db findMaster $old]
-      $best setLocation {*}$place
-      continue
+    foreach candidate $best_master {
+      $best swapMaster [$db findMaster $candidate]
+      set after [get_property [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0] slack]
+      if {$after < $slack || [$best getLocation] ne $place || [catch {check_placement} message]} {
+        $best swapMaster [$db findMaster $old]
+        $best setLocation {*}$place
+        continue
+      }
+      lappend resized [$best getName]
+      incr step
+      break
     }
-    lappend resized [$best getName]
-    incr step
   }
   return [lsort -unique $resized]
 }
 
-# The next drive strength of a cell's family, else the next faster threshold flavour, or ""
-proc eco::bigger_master {master} {
+# The swaps to try for a cell, best first: the next drive strength of its family, then the same
+# drive in each faster threshold flavour; an empty list if there is none
+proc eco::faster_masters {master} {
+  set candidates {}
+  set next [bigger_master $master]
+  if {$next ne "" && [regexp {^(.+)x(\d+)(f?)_ASAP7_75t_(R|L|SL)$} $next -> family drive suffix flavour]
+      && [regexp {^(.+)x(\d+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> - - - own] && $flavour eq $own} {
+    lappend candidates $next
+    set next [bigger_master $master 0]
+  }
+  while {$next ne ""} {
+    lappend candidates $next
+    set next [bigger_master $next 0]
+  }
+  return $candidates
+}
+
+# The next drive strength of a cell's family (unless drives is 0), else the next faster threshold
+# flavour, or ""
+proc eco::bigger_master {master {drives 1}} {
   variable sizes
   if {![info exists sizes]} {
     set sizes {}
@@ -295,7 +317,7 @@ proc eco::bigger_master {master} {
     return ""
   }
   foreach next [lsort -integer -unique [dict get $sizes "$family$suffix $flavour"]] {
-    if {$next > $drive} {
+    if {$drives && $next > $drive} {
       return "${family}x$next${suffix}_ASAP7_75t_$flavour"
     }
   }
