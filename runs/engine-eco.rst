@@ -264,6 +264,37 @@ root's selection and a tie term into the level 0 comparator, and no cell on it c
 place. A fix needs more room on that path in the ECO stage (a second sizing pass or a buffer on the
 flag's selection), and then both ECO levels run again.
 
+Engine-eco3: faster flavours in the sizing
+------------------------------------------
+
+In engine-eco2 the sizing stopped after 4 cells: on the worst path every next drive strength was
+too wide for its place between locked neighbours, and a swap that did not fit was taken back
+without trying the same drive in a faster threshold flavour, which keeps the footprint. The sizing
+now tries, for each cell, the next drive and then each faster flavour of the same drive. Commit
+b4bb7ec, same patch and placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Resized
+     - After repair (global route estimate)
+     - Flow's extraction, worst setup
+     - Added, resized and moved
+   * - engine-eco2
+     - 4
+     - -16.7 ps
+     - -4.4 ps
+     - 225
+   * - engine-eco3
+     - 10
+     - -4.8 ps
+     - +7.5 ps
+     - 231
+
+Hold stays at +8.4 ps, area at 12,757.4 um2, and the router left no violation. The views that the
+ECO top reads are written from that extraction.
+
 Loop paths after the ECO, from ``make loop-paths`` on engine-eco-so3's database and extraction: the
 loop keeps at least +39.4 ps from the node memories' read data and the compare paths at least
 +45.1 ps (base, engine-so6: +75.3 ps for both).

@@ -25,7 +25,7 @@ FLAT_CORNERS := SS TT FF
 # Every check runs, whatever the others give; the bad inputs come last, as they use the flat timing
 # inputs and the engine's table.
 CHECK_TARGETS ?= check-scan check-fourstate check-flat-timing check-targets check-bad-cases
-.PHONY: checks checks-eco $(CHECK_TARGETS)
+.PHONY: checks checks-eco check-eco-cells $(CHECK_TARGETS)
 checks:
 	failed=0; \
 	for target in $(CHECK_TARGETS); do \
@@ -39,7 +39,30 @@ checks-eco:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks CHECKS=build/checks-eco \
 	  CHECK_ENGINE_BUILD=build/engine_eco CHECK_SORTER_BUILD=build/sorter_eco \
 	  CHECK_ENGINE_RUN=engine_eco CHECK_SORTER_RUN=sorter_eco CHECK_SORTER_DESIGN=sorter_eco \
-	  CHECK_TARGETS="check-scan check-fourstate check-flat-timing check-targets"
+	  CHECK_TARGETS="check-scan check-fourstate check-flat-timing check-targets check-eco-cells"
+
+# ECO CELLS AT THE TOP
+# Stands in for sign-off's goal on cells added, resized and moved at the ECO top, which sign-off cannot
+# measure there (its frozen check refuses a start equal to the final layout): the ECO top's DEF against
+# the base top's, fill and taps aside. The ECO engine is counted the same way, to compare with its own
+# sign-off figure. The bad input is the ECO top with 301 cells moved one site, and must fail.
+ECO_CELL_LIMIT := 300
+check-eco-cells:
+	mkdir -p $(CHECKS)/eco
+	test -f build/sorter/6_final.def -a -f $(CHECK_SORTER_BUILD)/6_final.def -a -f build/engine/6_final.def -a -f $(CHECK_ENGINE_BUILD)/6_final.def \
+	  || { echo "FAIL $@: no final DEF of each level in both revisions"; exit 1; }
+	failed=0; \
+	$(PYTHON) scripts/eco_cells.py build/sorter/6_final.def $(CHECK_SORTER_BUILD)/6_final.def $(ECO_CELL_LIMIT) $(CHECKS)/eco/sorter.txt || failed=1; \
+	$(PYTHON) scripts/eco_cells.py build/engine/6_final.def $(CHECK_ENGINE_BUILD)/6_final.def $(ECO_CELL_LIMIT) $(CHECKS)/eco/engine.txt || failed=1; \
+	awk 'BEGIN {left = $(ECO_CELL_LIMIT) + 1} /^COMPONENTS/ {inside = 1} /^END COMPONENTS/ {inside = 0} \
+	  inside && left > 0 && $$3 !~ /^(FILLER|TAPCELL|DECAP)/ && / PLACED \( / { \
+	    for (i = 1; i <= NF; i++) if ($$i == "(") { $$(i + 1) += 54; left--; break } } {print}' \
+	  $(CHECK_SORTER_BUILD)/6_final.def > $(CHECKS)/eco/moved.def; \
+	$(PYTHON) scripts/eco_cells.py build/sorter/6_final.def $(CHECKS)/eco/moved.def $(ECO_CELL_LIMIT) > $(CHECKS)/eco/bad.txt \
+	  && { echo "FAIL $@: 301 moved cells passed"; failed=1; }; \
+	grep "^FAIL eco cells: added + resized + moved = 301 " $(CHECKS)/eco/bad.txt || { echo "FAIL $@: the bad input failed for another reason"; cat $(CHECKS)/eco/bad.txt; failed=1; }; \
+	rm -f $(CHECKS)/eco/moved.def; \
+	exit $$failed
 
 # The kit's cell models come in the RVT flavour only. LVT and SLVT cells have the same function, so
 # the simulation copy of a netlist names each cell's RVT twin.
