@@ -1,5 +1,11 @@
 source flow/lib/common.tcl
 source flow/$block/setup.tcl
+# The engines' views for this stage state their latest internal clock arrival as the mean of their
+# earliest and latest (flow/lib/cts_view.py), so that the tree clocks the top's registers with the
+# middle of the engines' registers, not after nearly all of them. Their timing arcs are the views'.
+proc extra_libs {corner} {
+  return [lmap name $::hard_blocks { string cat $::build/cts/${name}_$corner.lib }]
+}
 read_kit_corners
 read_db $build/3_place.odb
 read_constraints func
@@ -9,7 +15,7 @@ set_dont_use {DFFHQx4* DFFLQx4*}
 
 # CLOCK TREE
 # The engines' clock pins are sinks with the insertion delay that their views state, so the tree
-# clocks the top's own registers as late as the engines' registers behind those pins.
+# clocks the top's own registers with the engines' registers behind those pins.
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew
