@@ -66,11 +66,63 @@ would take about 40 ps of the 33.5 ps of setup that the top alone leaves.
 The padding was put back to 15 ps on both inputs, which rebuilds sorter-so4's layout exactly (the
 flow repeats at a fixed thread count).
 
-What would fix it
------------------
+The fix: balance the top's registers against the middle of the engines' registers
+---------------------------------------------------------------------------------
 
-The cause is the top's tree, not the ready paths: it clocks the top's registers up to about 160 ps
-after the engines' registers at SS. Balancing the top's registers to the engines' mean internal
-arrival rather than later, or taking the output buffers' clock from an earlier branch, would move
-both references together and open the window. That changes the top's clock tree after sign-off and
-was not tried in this session; the item stays listed in signoff/pending.
+The cause is the top's tree, not the ready paths. Flat timing of sorter-so4's layout with sign-off's
+extraction gives these clock arrivals at the registers (late, func):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Top's 1,126 registers, mean
+     - Engines' registers, mean
+     - All registers, mean
+   * - SS
+     - 629.6 ps
+     - 588.1 ps
+     - 588.7 ps
+   * - FF
+     - 368.3 ps
+     - 340.2 ps
+     - 340.7 ps
+
+The tree builder balances the top's registers against the latest arrival behind each engine's clock
+pin that the engine's view states (``max_clock_tree_path``: 270 to 336 ps at SS, against 196 to 255 ps
+for the earliest), so the top's registers come after most of the engines' registers. From commit
+62acb55 the clock tree stage reads copies of the engine's views in which the latest arrival is the
+mean of the earliest and the latest, entry by entry (``flow/lib/cts_view.py``); the timing arcs are
+the views' own, and every other stage and sign-off read the views unchanged.
+
+.. list-table:: Flow's own extraction; flat timing by ``scripts/flat_timing.tcl`` on the flow's final netlists and SPEF
+   :header-rows: 1
+
+   * - Run
+     - Top registers' latest arrival (SS, clock tree stage)
+     - Global route after repair
+     - Final setup / hold (top alone)
+     - Flat hold from up1_ready (FF)
+     - Flat worst hold (FF)
+   * - sorter-r11 (sorter-so4's layout)
+     - 670.0 ps
+     - +6.1 ps
+     - +37.2 / +10.4 ps
+     - -3.4 ps
+     - -3.4 ps
+   * - sorter-r12 (62acb55; 4 and 8 threads gave the same layout)
+     - 622.3 ps
+     - -14.9 ps
+     - +39.7 / +11.4 ps
+     - +22.2 ps
+     - +8.4 ps (inside an engine)
+
+The flow's single extraction read the old layout's flat hold 8 ps better than sign-off's corner
+extraction did (-3.4 against -11.6 ps), so the margin on the ready paths is about 14 ps by that
+measure. Engine-to-top paths give up what the top's registers gained: at SS their setup was
++87.7 ps on sorter-so4's layout, and top-to-engine hold at least +168 ps.
+
+Sign-off of the fix
+-------------------
+
+The whole runs on the clean checkout are recorded in the README's table and in runs/signoff.csv.

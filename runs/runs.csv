@@ -51,3 +51,4 @@ engine-rel1,e6a7b5e,engine,release,40.8,,7.1,,0,12729.1,53087,73.0,second-closur
 sorter-hp1,b4bb7ec,sorter,global route,-45.3,-1382.8,4.2,,,109537.3,16888,85.0,flat-hold-attempt.rst
 sorter-hp2,b4bb7ec+,sorter,global route,-43.0,-1714.9,8.7,,,109547.9,17079,85.0,flat-hold-attempt.rst
 engine-eco3,b4bb7ec,engine_eco,ECO,7.5,0.0,8.4,,0,12757.4,53308,73.2,engine-eco.rst
+sorter-r12,62acb55,sorter,GDS,39.7,0.0,11.4,,,109514.0,16571,85.0,flat-hold-attempt.rst

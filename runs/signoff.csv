@@ -29,17 +29,17 @@ engine_eco,bench_workload_start_ns,2745
 engine_eco,cell_area_um2,8600.45
 engine_eco,core_area_um2,17437.5
 engine_eco,die_area_um2,18024.8
-engine_eco,eco_cells,225
+engine_eco,eco_cells,231
 engine_eco,excepted_endpoints,112
 engine_eco,exceptions,12
-engine_eco,hold_slack_ns,0.007169
+engine_eco,hold_slack_ns,0.007138
 engine_eco,max_delays_ns,5.353
 engine_eco,period_ns,0.853
-engine_eco,power_mw,99.1791
-engine_eco,setup_slack_ns,0.004628
+engine_eco,power_mw,99.1788
+engine_eco,setup_slack_ns,0.012879
 engine_eco,synth_cells,43241
 engine_eco,timed_endpoints,52702
-engine_eco,wire_length_um,297566
+engine_eco,wire_length_um,297632
 sorter,bench_burst_ops_per_100_cycles,50
 sorter,bench_cycles,9541
 sorter,bench_lane_accept_pct,100
@@ -47,19 +47,19 @@ sorter,bench_latency_cycles,13
 sorter,bench_latency_spread_cycles,0
 sorter,bench_workload_end_ns,7352
 sorter,bench_workload_start_ns,2745
-sorter,cell_area_um2,1205.4
+sorter,cell_area_um2,1159.53
 sorter,core_area_um2,128898
 sorter,die_area_um2,130607
 sorter,excepted_endpoints,176
 sorter,exceptions,12
-sorter,hold_slack_ns,0.010637
+sorter,hold_slack_ns,0.011358
 sorter,max_delays_ns,5.353
 sorter,period_ns,0.853
 sorter,power_mw,598.946
-sorter,setup_slack_ns,0.032919
+sorter,setup_slack_ns,0.041035
 sorter,synth_cells,4547
 sorter,timed_endpoints,5619
-sorter,wire_length_um,156350
+sorter,wire_length_um,156444
 sorter_eco,bench_burst_ops_per_100_cycles,50
 sorter_eco,bench_cycles,9541
 sorter_eco,bench_lane_accept_pct,100
@@ -67,16 +67,16 @@ sorter_eco,bench_latency_cycles,13
 sorter_eco,bench_latency_spread_cycles,0
 sorter_eco,bench_workload_end_ns,7352
 sorter_eco,bench_workload_start_ns,2745
-sorter_eco,cell_area_um2,1205.4
+sorter_eco,cell_area_um2,1159.53
 sorter_eco,core_area_um2,128898
 sorter_eco,die_area_um2,130607
 sorter_eco,excepted_endpoints,176
 sorter_eco,exceptions,12
-sorter_eco,hold_slack_ns,0.010637
+sorter_eco,hold_slack_ns,0.011358
 sorter_eco,max_delays_ns,5.353
 sorter_eco,period_ns,0.853
 sorter_eco,power_mw,599.051
-sorter_eco,setup_slack_ns,0.032919
+sorter_eco,setup_slack_ns,0.041035
 sorter_eco,synth_cells,4547
 sorter_eco,timed_endpoints,5619
-sorter_eco,wire_length_um,156350
+sorter_eco,wire_length_um,156444
