@@ -31,11 +31,13 @@ confirmation of the exchange's priority. The chip takes one of them once the rul
      - an outright level ranks ahead of an implied one
      - ``build/handoff/eco/engine``, ``build/handoff/eco/sorter``
 
-The ECO revision is a metal and cell change of the routed engine: 225 cells added or resized in the
+The ECO revision is a metal and cell change of the routed engine: 231 cells added or resized in the
 price compares, with the clock tree, macros, pins and power grid unchanged. The top is the same
 routed top in both, with the same pins, floorplan, grid and timing budgets; only the engine's layout
 and timing views differ. The ECO engine keeps less setup margin inside (see the ECO's run record)
-and the same port budgets. Event-to-update latency is 13 cycles in both.
+and the same port budgets. Event-to-update latency is 13 cycles in both. Release 1.0 (commit
+c7933e2) signs off the base at both levels and the ECO engine; the ECO top passes every check
+that sign-off makes of it, and its one unmeasurable goal is listed (see the README).
 
 Clocks
 ------
@@ -59,7 +61,11 @@ Clocks
 Setup is signed off at SS, 0.63 V, 100 C with 5% OCV and 25 ps of uncertainty; hold at SS and
 FF with 8 ps. The block contains its own clock trees. The chip delivers ``clk`` at the south pin
 with no further balancing; the port budgets below count from the mean clock arrival at the
-block's port registers.
+block's port registers. From commit 62acb55 the top's tree clocks the top's registers with the
+middle of the engines' registers rather than after nearly all of them (runs/flat-hold-attempt.rst),
+so the mean over the top's registers and the mean over every register, the engines' included,
+lie within 4 ps of each other (561.8 against 565.6 ps at SS, 327.5 against 324.3 ps at FF, flat
+timing on the flow's own extraction of sorter-r12), and the budgets hold against either.
 
 Port budgets
 ------------

@@ -613,8 +613,9 @@ it, gave:
      - all, with ``eco_survivors.txt``
      - BENCH FAIL, three update errors in ``eco_displaced_slot_bid`` only
 
-The cases run grew from 73,046 to 73,175 cycles. The mutant check of ``signoff/engine_eco.toml``
-has not been run again with the new case, so the draw's figure is still 25 of 30. The ask case
+The cases run grew from 73,046 to 73,175 cycles. The whole run engine-eco-so4 (commit acbef14,
+with the new case) caught 26 of 30 (86.7%, 85% asked) and 18 of 20 in control (90%): the fifth
+survivor is killed, and the four above stay, with the reasons given, not proved. The ask case
 mirrors the bid one for a later draw; its own mutant was not applied.
 
 Open points

@@ -295,9 +295,54 @@ b4bb7ec, same patch and placement:
 Hold stays at +8.4 ps, area at 12,757.4 um2, and the router left no violation. The views that the
 ECO top reads are written from that extraction.
 
-Loop paths after the ECO, from ``make loop-paths`` on engine-eco-so3's database and extraction: the
-loop keeps at least +39.4 ps from the node memories' read data and the compare paths at least
-+45.1 ps (base, engine-so6: +75.3 ps for both).
+Loop paths after the ECO, from ``make loop-paths`` on each run's database and extraction (SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Loop from the node memories' read data
+     - Compare paths
+     - Whole engine, worst setup
+   * - engine-so6 (base)
+     - at least +75.3 ps
+     - at least +75.3 ps
+     - +40.8 ps
+   * - engine-eco-so3 (engine-eco2)
+     - at least +39.4 ps
+     - at least +45.1 ps
+     - +4.6 ps
+   * - engine-eco-so4 (engine-eco3)
+     - at least +42.0 ps
+     - at least +44.8 ps
+     - +12.9 ps
+
+The whole engine's worst path in engine-eco-so4 runs from the ask level 0 operation register into
+the root's row registers through a tie term; it is not a node memory's loop.
+
+Whole runs after engine-eco3
+----------------------------
+
+From a clean checkout of acbef14 for the engine and of 62acb55 for the top (the engine's inputs are
+the same at both), with --record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Figures
+   * - engine-eco-so4
+     - every group passed; FAIL only because the pending row for its mutants no longer failed (the
+       row was then removed)
+     - setup +12.9 ps, hold +7.1 ps; 221 added, 10 resized, 0 moved (231); static drop 0.88%;
+       99.2 mW; mutants 26 of 30 (86.7%) and 18 of 20 in control; latency 13 cycles
+   * - sorter-eco-so2r (slack, bench, size, placement, routing, constrained and exceptions only)
+     - slack passed (48 of 48); FAIL only because the pending row for the ECO top's slack no longer
+       failed (removed); power could not run without the engine's report and was not recorded
+     - setup +41.0 ps, hold +11.4 ps at the top, with the ECO engine's views
+
+The release runs are in runs/release-1.0.rst.
 
 What was not run
 ----------------

@@ -117,6 +117,9 @@ the views' own, and every other stage and sign-off read the views unchanged.
      - +22.2 ps
      - +8.4 ps (inside an engine)
 
+Flat clock arrivals on sorter-r12 with the flow's own extraction (one SPEF for every corner): the
+top's registers at a mean of 561.8 ps at SS and 327.5 ps at FF, the engines' at 565.6 and 324.2 ps.
+
 The flow's single extraction read the old layout's flat hold 8 ps better than sign-off's corner
 extraction did (-3.4 against -11.6 ps), so the margin on the ready paths is about 14 ps by that
 measure. Engine-to-top paths give up what the top's registers gained: at SS their setup was

@@ -52,3 +52,11 @@ sorter-hp1,b4bb7ec,sorter,global route,-45.3,-1382.8,4.2,,,109537.3,16888,85.0,f
 sorter-hp2,b4bb7ec+,sorter,global route,-43.0,-1714.9,8.7,,,109547.9,17079,85.0,flat-hold-attempt.rst
 engine-eco3,b4bb7ec,engine_eco,ECO,7.5,0.0,8.4,,0,12757.4,53308,73.2,engine-eco.rst
 sorter-r12,62acb55,sorter,GDS,39.7,0.0,11.4,,,109514.0,16571,85.0,flat-hold-attempt.rst
+engine-so7,acbef14,engine,sign-off,40.8,,7.1,,0,12729.1,53087,73.0,release-1.0.rst
+engine-eco-so4,acbef14,engine_eco,sign-off,12.9,,7.1,,0,12757.4,53308,73.2,engine-eco.rst
+sorter-so5r,62acb55,sorter,sign-off (some groups),41.0,,11.4,,,109514.0,16571,85.0,flat-hold-attempt.rst
+sorter-eco-so2r,62acb55,sorter_eco,sign-off (some groups),41.0,,11.4,,,109514.0,16571,85.0,engine-eco.rst
+engine-rel2,c7933e2,engine,release,40.8,,7.1,,0,12729.1,53087,73.0,release-1.0.rst
+engine-eco-rel1,c7933e2,engine_eco,release,12.9,,7.1,,0,12757.4,53308,73.2,release-1.0.rst
+sorter-rel1,c7933e2,sorter,release,41.0,,11.4,,0,109514.0,16571,85.0,release-1.0.rst
+sorter-eco-rel1,c7933e2,sorter_eco,release,41.0,,11.4,,0,109514.0,16571,85.0,release-1.0.rst
