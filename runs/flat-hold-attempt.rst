@@ -128,4 +128,24 @@ measure. Engine-to-top paths give up what the top's registers gained: at SS thei
 Sign-off of the fix
 -------------------
 
-The whole runs on the clean checkout are recorded in the README's table and in runs/signoff.csv.
+The release runs of c7933e2 (runs/release-1.0.rst) signed the new top off: sorter-rel1 SIGNOFF PASS,
+setup +41.0 ps and hold +11.4 ps (sorter-so4: +32.9 and +10.6 ps). The project's flat check of the
+same run passed in both modes at SS, TT and FF on both revisions; its worst hold is +7.1 ps at FF,
+inside an engine. With the same netlists and sign-off's FF extraction, the worst hold path from each
+input (``scripts/flat_timing.tcl`` with a query per port, not kept as a check):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - sorter-so4 (flat check)
+     - sorter-rel1
+   * - ``up1_ready``
+     - -11.6 ps
+     - +16.5 ps
+   * - ``up0_ready``
+     - not among the 20 worst
+     - +23.1 ps
+   * - ``ev0_valid``, ``ev1_valid``
+     - not among the 20 worst
+     - +34.8 ps, +32.9 ps
