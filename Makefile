@@ -129,6 +129,14 @@ build/engine/abstract/engine.lef: build/engine/stamps/abstract
 	$(call layout,engine,flow/lib/abstract.tcl,build/engine/logs/abstract_typical.log,FLOW_CORNER=typical)
 build/engine/abstract/engine_%.lib: build/engine/abstract/engine.lef ;
 
+# Written constraints for the chip, one file a mode (flow/lib/mode_sdc.tcl)
+build/engine/stamps/modes: build/engine/6_final.odb flow/engine/setup.tcl flow/lib/mode_sdc.tcl constraints/engine.sdc $(FLOW_LIB) FORCE
+	$(call stamp)
+build/engine/modes/engine_func.sdc: build/engine/stamps/modes
+	$(call layout,engine,flow/lib/mode_sdc.tcl,build/engine/logs/mode_func.log,FLOW_MODE=func)
+	$(call layout,engine,flow/lib/mode_sdc.tcl,build/engine/logs/mode_shift.log,FLOW_MODE=shift)
+build/engine/modes/engine_shift.sdc: build/engine/modes/engine_func.sdc ;
+
 # SORTER
 # The engine is a hardened block: a black box with the placed engine's views.
 build/sorter/stamps/synth: $(SORTER_RTL) constraints/sorter.sdc tools/synth.tcl tools/tools.mk build/engine/abstract/engine_slow.lib FORCE
@@ -199,6 +207,14 @@ build/sorter/abstract/sorter.lef: build/sorter/stamps/abstract
 	$(call layout,sorter,flow/lib/abstract.tcl,build/sorter/logs/abstract_typical.log,FLOW_CORNER=typical)
 build/sorter/abstract/sorter_%.lib: build/sorter/abstract/sorter.lef ;
 
+# Written constraints for the chip, one file a mode
+build/sorter/stamps/modes: build/sorter/6_final.odb build/engine/abstract/engine.lef flow/sorter/setup.tcl flow/lib/mode_sdc.tcl constraints/sorter.sdc $(FLOW_LIB) FORCE
+	$(call stamp)
+build/sorter/modes/sorter_func.sdc: build/sorter/stamps/modes
+	$(call layout,sorter,flow/lib/mode_sdc.tcl,build/sorter/logs/mode_func.log,FLOW_MODE=func)
+	$(call layout,sorter,flow/lib/mode_sdc.tcl,build/sorter/logs/mode_shift.log,FLOW_MODE=shift)
+build/sorter/modes/sorter_shift.sdc: build/sorter/modes/sorter_func.sdc ;
+
 synth-sorter: build/sorter/synth.v
 
 early-sorter: build/sorter/3_place.def
@@ -262,12 +278,13 @@ equivalence-sorter: build/sorter/5_2_route.odb
 	$(call equivalence,sorter,build/sorter/5_2_route.v,$(SORTER_RTL),$(MACROS) engine,build/sorter/equivalence,scan_en: 0)
 
 # HAND-OFF
-# GDS, LEF, Liberty of each corner, netlist, SPEF and SDC of both levels in both revisions: base/ holds
-# the frozen design, eco/ the outright-first revision.
+# GDS, LEF, Liberty of each corner, netlist, SPEF and the written SDC of each mode, of both levels in
+# both revisions: base/ holds the frozen design, eco/ the outright-first revision.
 HANDOFF := build/handoff
 HANDOFF_LEVELS := base/engine:build/engine base/sorter:build/sorter eco/engine:build/engine_eco eco/sorter:build/sorter_eco
 handoff: build/engine/6_final.gds build/engine/abstract/engine.lef build/sorter/6_final.gds build/sorter/abstract/sorter.lef \
-  build/engine_eco/6_final.gds build/engine_eco/abstract/engine.lef build/sorter_eco/6_final.gds build/sorter_eco/abstract/sorter.lef
+  build/engine_eco/6_final.gds build/engine_eco/abstract/engine.lef build/sorter_eco/6_final.gds build/sorter_eco/abstract/sorter.lef \
+  build/engine/modes/engine_func.sdc build/sorter/modes/sorter_func.sdc build/engine_eco/modes/engine_func.sdc build/sorter_eco/modes/sorter_func.sdc
 	rm -rf $(HANDOFF)
 	for entry in $(HANDOFF_LEVELS); do \
 	  out=$(HANDOFF)/$${entry%%:*}; folder=$${entry#*:}; level=$$(basename $$out); \
@@ -277,8 +294,7 @@ handoff: build/engine/6_final.gds build/engine/abstract/engine.lef build/sorter/
 	  for corner in slow typical fast; do cp $$folder/abstract/$${level}_$$corner.lib $$out/; done; \
 	  cp $$folder/6_final.v $$out/$$level.v; \
 	  cp $$folder/6_final.spef $$out/$$level.spef; \
-	  cp constraints/$$level.sdc $$out/$$level.sdc; \
-	  cp $$folder/6_final.sdc $$out/$${level}_func_as_built.sdc; \
+	  for mode in func shift; do cp $$folder/modes/$${level}_$$mode.sdc $$out/; done; \
 	done
 	ls -l $(HANDOFF)/*/*
 

@@ -58,6 +58,15 @@ $(ECO)/abstract/engine.lef: $(ECO)/stamps/abstract
 	$(call layout,engine,flow/lib/eco_abstract.tcl,$(ECO)/logs/abstract_typical.log,ECO_BUILD=$(ECO) FLOW_CORNER=typical)
 $(ECO)/abstract/engine_%.lib: $(ECO)/abstract/engine.lef ;
 
+# Written constraints for the chip, one file a mode
+$(ECO)/stamps/modes: $(ECO)/6_final.odb flow/engine/setup.tcl flow/lib/mode_sdc.tcl constraints/engine.sdc $(FLOW_LIB) FORCE
+	$(call stamp)
+$(ECO)/modes/engine_func.sdc: PNR_THREADS := $(ECO_THREADS)
+$(ECO)/modes/engine_func.sdc: $(ECO)/stamps/modes
+	$(call layout,engine,flow/lib/mode_sdc.tcl,$(ECO)/logs/mode_func.log,ECO_BUILD=$(ECO) FLOW_MODE=func)
+	$(call layout,engine,flow/lib/mode_sdc.tcl,$(ECO)/logs/mode_shift.log,ECO_BUILD=$(ECO) FLOW_MODE=shift)
+$(ECO)/modes/engine_shift.sdc: $(ECO)/modes/engine_func.sdc ;
+
 # SIGN-OFF
 signoff-engine-eco: $(ECO)/6_final.gds
 	signoff run signoff/engine_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/engine_eco

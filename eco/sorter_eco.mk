@@ -26,6 +26,15 @@ $(TOP_ECO)/abstract/sorter.lef: $(TOP_ECO)/stamps/abstract
 	$(call layout,sorter,flow/lib/eco_abstract.tcl,$(TOP_ECO)/logs/abstract_typical.log,ECO_BUILD=$(TOP_ECO) ECO_HARD_BLOCKS=$(ECO) FLOW_CORNER=typical)
 $(TOP_ECO)/abstract/sorter_%.lib: $(TOP_ECO)/abstract/sorter.lef ;
 
+# Written constraints for the chip, one file a mode, against the ECO engine's views
+$(TOP_ECO)/stamps/modes: $(TOP_ECO)/6_final.odb $(ECO)/abstract/engine.lef flow/sorter/setup.tcl flow/lib/mode_sdc.tcl constraints/sorter.sdc $(FLOW_LIB) FORCE
+	$(call stamp)
+$(TOP_ECO)/modes/sorter_func.sdc: PNR_THREADS := $(ECO_THREADS)
+$(TOP_ECO)/modes/sorter_func.sdc: $(TOP_ECO)/stamps/modes
+	$(call layout,sorter,flow/lib/mode_sdc.tcl,$(TOP_ECO)/logs/mode_func.log,ECO_BUILD=$(TOP_ECO) ECO_HARD_BLOCKS=$(ECO) FLOW_MODE=func)
+	$(call layout,sorter,flow/lib/mode_sdc.tcl,$(TOP_ECO)/logs/mode_shift.log,ECO_BUILD=$(TOP_ECO) ECO_HARD_BLOCKS=$(ECO) FLOW_MODE=shift)
+$(TOP_ECO)/modes/sorter_shift.sdc: $(TOP_ECO)/modes/sorter_func.sdc ;
+
 # SIGN-OFF
 # The top's ECO revision reads the ECO engine's run on the same GDS.
 signoff-sorter-eco: $(TOP_ECO)/6_final.gds
