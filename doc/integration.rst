@@ -7,10 +7,34 @@ the interface specification; here we give what the chip needs around the block.
 Views
 -----
 
-``make handoff`` writes the hand-off views of both levels into ``build/handoff/``: GDS (the top
-merged with the engine), LEF, Liberty for the slow, typical and fast corners (each written in a
-session of its own), the final netlist, SPEF and the SDC of both modes. The sorter is delivered as
-one hard block; the engine views are included for flat analysis.
+``make handoff`` writes the hand-off views of both levels of both revisions into
+``build/handoff/`` (``base/engine``, ``base/sorter``, ``eco/engine``, ``eco/sorter``). The sorter is
+delivered as one hard block; the engine views are included for flat analysis. Each folder holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - What the chip reads it for
+   * - ``NAME.gds``
+     - the layout to merge into the chip's GDS (the top's GDS holds the engines' layout)
+   * - ``NAME.lef``
+     - the abstract for placement and routing around the block: outline, pins and blockages
+   * - ``NAME_slow.lib``, ``NAME_typical.lib``, ``NAME_fast.lib``
+     - the block as one cell in the chip's static timing, setup at slow and hold at slow and fast;
+       each corner written in a session of its own, without port drivers, with ``scan_en`` left to
+       the chip's own case analysis
+   * - ``NAME_func.sdc``, ``NAME_shift.sdc``
+     - the constraints of each mode, for timing the block's own netlist and SPEF in the chip's
+       hierarchical or flat analysis, and as the reference for the budgets that the chip keeps at
+       the ports: clocks, uncertainty, derates, case analysis of ``scan_en`` and ``test_mode``,
+       drivers, loads, port budgets and the reset and crossing exceptions, as sign-off reads them.
+       The timer writes them from the routed level (``flow/lib/mode_sdc.tcl``), so they need none of
+       the helpers that the source constraints read, and each port budget is given against the clock
+       pin of the register that stands at the tree's mean arrival. The flow's own margins are not in
+       them.
+   * - ``NAME.v``, ``NAME.spef``
+     - the final netlist and its parasitics, for flat timing, gate simulation and equivalence
 
 Revisions
 ---------
@@ -35,9 +59,10 @@ The ECO revision is a metal and cell change of the routed engine: 231 cells adde
 price compares, with the clock tree, macros, pins and power grid unchanged. The top is the same
 routed top in both, with the same pins, floorplan, grid and timing budgets; only the engine's layout
 and timing views differ. The ECO engine keeps less setup margin inside (see the ECO's run record)
-and the same port budgets. Event-to-update latency is 13 cycles in both. Release 1.0 (commit
-c7933e2) signs off the base at both levels and the ECO engine; the ECO top passes every check
-that sign-off makes of it, and its one unmeasurable goal is listed (see the README).
+and the same port budgets. Event-to-update latency is 13 cycles in both. Sign-off compares the ECO
+top with the base top's final netlist (ports, logic, connections, clock tree, and no cell added,
+resized or removed), and not with its placement, because the ECO top's layout files are the base's
+own; the project's ``check-eco-cells`` counts 0 moved cells there.
 
 Clocks
 ------

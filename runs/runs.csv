@@ -60,3 +60,4 @@ engine-rel2,c7933e2,engine,release,40.8,,7.1,,0,12729.1,53087,73.0,release-1.0.r
 engine-eco-rel1,c7933e2,engine_eco,release,12.9,,7.1,,0,12757.4,53308,73.2,release-1.0.rst
 sorter-rel1,c7933e2,sorter,release,41.0,,11.4,,0,109514.0,16571,85.0,release-1.0.rst
 sorter-eco-rel1,c7933e2,sorter_eco,release,41.0,,11.4,,0,109514.0,16571,85.0,release-1.0.rst
+sorter-eco-so3r,785770c+,sorter_eco,signoff bench size placement frozen goals --record,,,,,,,,,release-1.0.1.rst

@@ -70,6 +70,7 @@ sorter_eco,bench_workload_start_ns,2745
 sorter_eco,cell_area_um2,1159.53
 sorter_eco,core_area_um2,128898
 sorter_eco,die_area_um2,130607
+sorter_eco,eco_top_cells,0
 sorter_eco,excepted_endpoints,176
 sorter_eco,exceptions,12
 sorter_eco,hold_slack_ns,0.011358

@@ -11,17 +11,18 @@ gds = "build/sorter_eco/6_final.gds"
 
 # ECO REVISION
 # The top is the base's routed top: make copies its database, DEF, netlist and parasitics unchanged,
-# and only the engine views that it places are the ECO's. A start that equals the final layout
-# cannot be compared, so the table holds the top's logic to the base's final netlist.
+# and only the engine views that it places are the ECO's. The table holds the top to the base's final
+# netlist; its placement is the base's own layout files. The ECO is made in the engine, where its
+# limit of 300 cells is measured; at the top it changes no cell.
 [frozen]
 start = "build/sorter/6_final.v"
 keep = ["ports", "logic", "netlist", "clock_tree"]
 reason = "the ECO changes the engines' compares only, so the top's ports, cells, connections and clock tree stay as in the base"
 
 [[goal]]
-figure = "eco_cells"
-value = "cells_added + cells_resized + cells_moved"
-max = 300
+figure = "eco_top_cells"
+value = "cells_added + cells_resized + cells_removed"
+max = 0
 
 [[mode]]
 name = "func"
