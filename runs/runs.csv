@@ -61,3 +61,7 @@ engine-eco-rel1,c7933e2,engine_eco,release,12.9,,7.1,,0,12757.4,53308,73.2,relea
 sorter-rel1,c7933e2,sorter,release,41.0,,11.4,,0,109514.0,16571,85.0,release-1.0.rst
 sorter-eco-rel1,c7933e2,sorter_eco,release,41.0,,11.4,,0,109514.0,16571,85.0,release-1.0.rst
 sorter-eco-so3r,785770c+,sorter_eco,signoff bench size placement frozen goals --record,,,,,,,,,release-1.0.1.rst
+engine-rel3,f426b9b,engine,release,40.8,,7.1,,0,12729.1,53087,73.0,release-1.0.1.rst
+engine-eco-rel2,f426b9b,engine_eco,release,12.9,,7.1,,0,12757.4,53308,73.2,release-1.0.1.rst
+sorter-rel2,f426b9b,sorter,release,41.0,,11.4,,0,109514.0,16571,85.0,release-1.0.1.rst
+sorter-eco-rel2,f426b9b,sorter_eco,release,41.0,,11.4,,0,109514.0,16571,85.0,release-1.0.1.rst
