@@ -65,3 +65,9 @@ engine-rel3,f426b9b,engine,release,40.8,,7.1,,0,12729.1,53087,73.0,release-1.0.1
 engine-eco-rel2,f426b9b,engine_eco,release,12.9,,7.1,,0,12757.4,53308,73.2,release-1.0.1.rst
 sorter-rel2,f426b9b,sorter,release,41.0,,11.4,,0,109514.0,16571,85.0,release-1.0.1.rst
 sorter-eco-rel2,f426b9b,sorter_eco,release,41.0,,11.4,,0,109514.0,16571,85.0,release-1.0.1.rst
+spare-t1,f426b9b+spare-trial.patch,engine,route,29.3,,8.3,,0,,,,spare-trial.rst
+spare-t1-eco,f426b9b+spare-trial.patch,engine_eco,eco (stopped: 6 cells found no spare),,,,,,,,,spare-trial.rst
+spare-t2-eco,f426b9b+spare-trial.patch,engine_eco,eco metal-only,-24.3,,8.6,,0,,,,spare-trial.rst
+spare-t3,f426b9b+spare-trial.patch,engine,route,32.4,,7.6,,0,12906.1,54636,74.0,spare-trial.rst
+spare-t3-eco,f426b9b+spare-trial.patch,engine_eco,eco metal-only,-29.3,,7.8,,0,,,,spare-trial.rst
+spare-t4-eco,f426b9b+spare-trial.patch,engine_eco,eco metal-only,-32.8,,7.8,,0,,,,spare-trial.rst
