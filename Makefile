@@ -84,7 +84,7 @@ build/engine/stamps/2_grid: build/engine/1_floorplan.odb flow/engine/setup.tcl f
 build/engine/2_grid.odb: build/engine/stamps/2_grid
 	$(call layout,engine,flow/engine/grid.tcl,build/engine/logs/2_grid.log)
 
-build/engine/stamps/3_place: build/engine/2_grid.odb flow/engine/setup.tcl flow/engine/place.tcl constraints/engine.sdc $(FLOW_LIB) FORCE
+build/engine/stamps/3_place: build/engine/2_grid.odb flow/engine/setup.tcl flow/engine/place.tcl flow/engine/spare_plan.tcl flow/lib/compares.tcl flow/lib/eco_netlist.tcl flow/lib/eco_layout.tcl constraints/engine.sdc $(FLOW_LIB) FORCE
 	$(call stamp)
 build/engine/3_place.odb: build/engine/stamps/3_place
 	$(call layout,engine,flow/engine/place.tcl,build/engine/logs/3_place.log)

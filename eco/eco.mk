@@ -36,7 +36,7 @@ synth-engine-eco: $(ECO)/synth.v
 
 # ECO STAGE
 # The routed base, its synthesized netlist and the patched one in; the ECO revision's final stage out.
-ECO_FLOW := flow/engine/eco.tcl flow/lib/eco_netlist.tcl flow/lib/eco_layout.tcl flow/engine/setup.tcl
+ECO_FLOW := flow/engine/eco.tcl flow/lib/eco_netlist.tcl flow/lib/eco_layout.tcl flow/lib/compares.tcl flow/engine/setup.tcl
 ECO_THREADS := 4
 $(ECO)/stamps/6_final: $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.spef $(ECO_BASE)/synth.v $(ECO)/synth.v $(ECO_FLOW) constraints/engine.sdc $(FLOW_LIB) FORCE
 	$(call stamp)
@@ -44,6 +44,15 @@ $(ECO)/6_final.odb: PNR_THREADS := $(ECO_THREADS)
 $(ECO)/6_final.odb: $(ECO)/stamps/6_final
 	$(call layout,engine,flow/engine/eco.tcl,$(ECO)/logs/6_final.log,ECO_BASE=$(ECO_BASE) ECO_BUILD=$(ECO))
 $(ECO)/6_final.def $(ECO)/6_final.v $(ECO)/6_final.spef $(ECO)/6_final.sdc: $(ECO)/6_final.odb ;
+
+# The same patch tried on the base's global route, to judge a spare plan before detailed routing:
+# build/eco-judge/reports/eco.txt gives the compare paths after the spares are connected.
+.PHONY: eco-judge
+eco-judge: PNR_THREADS := $(ECO_THREADS)
+eco-judge: $(ECO_BASE)/5_1_global.odb $(ECO_BASE)/synth.v $(ECO)/synth.v $(ECO_FLOW)
+	mkdir -p build/eco-judge
+	cp $(ECO)/synth.v build/eco-judge/synth.v
+	$(call layout,engine,flow/engine/eco.tcl,build/eco-judge/logs/eco.log,ECO_BASE=$(ECO_BASE) ECO_BUILD=build/eco-judge ECO_STAGE=5_1_global)
 
 $(ECO)/6_final.gds: $(ECO)/6_final.odb flow/lib/merge_gds.py
 	$(call merge_gds,engine,$(ECO)/6_final.def,$(KIT_LEFS) $(MACRO_LEFS),$(KIT_GDS),$@,$(ECO)/logs/6_gds.log)

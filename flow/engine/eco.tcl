@@ -1,6 +1,7 @@
 source flow/lib/common.tcl
 source flow/lib/eco_netlist.tcl
 source flow/lib/eco_layout.tcl
+source flow/lib/compares.tcl
 source flow/$block/setup.tcl
 set base $::env(ECO_BASE)
 set build $::env(ECO_BUILD)
@@ -11,194 +12,32 @@ proc note {line} {
   puts $::report $line
 }
 
+# ECO_STAGE=5_1_global tries the patch on the base's global route, to judge a spare plan before
+# routing: it stops after the spares are connected and globally routed, and writes nothing else.
+set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "6_final"}]
+
 read_kit_corners
-read_db $base/6_final.odb
+read_db $base/$stage.odb
 set ::clock_tree_built 1
 read_constraints func
 set_layers_and_rc
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-  read_spef -corner $corner $base/6_final.spef
+if {$stage eq "6_final"} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $base/6_final.spef
+  }
+} else {
+  estimate_parasitics -global_routing
 }
 
 # SETTINGS
-# Patterns simulated at once, and how far a spare may stand from the gate that it serves
+# Patterns simulated at once
 set pattern_count 2048
-set spare_radius 6.0
-set new_cell_flavour L
+# The patch names masters of the fastest flavour, as the spares are; a spare of the same kind serves
+# whatever its drive strength.
+set new_cell_flavour SL
 # Copied selections are built of the fastest flavour, as they lead the new flags onto the loop.
 set copy_flavour SL
-# Sizing aims at zero slack on the global route's estimate, which read 10 to 15 ps under the
-# extracted slack of the patched layout.
-set repair_margin 0.0
-set sizing_limit 70
-
-# NODE FIELDS
-# Registers and memory outputs that hold a node's price and implied flag, by the RTL's packing.
-# node_t is {price[14:0], slot, implied, free}, 28 bits, two nodes a word (left in 27:0). The
-# operation registers hold the token's price above its slot and flag, from bit 23 at the flop
-# levels, with the parent bits below at the memory levels, and the entry's issued register from bit
-# 15. Each bit is placed in a group, the token (T), left (L) or right (R) child that a level
-# compares, and in a field, one stored node.
-proc node_bit {key} {
-  set side {(bid|ask)}
-  if {[regexp "^R:u_$side\\.u_entry\\.issued\\\[(\\d+)\\\]" $key -> side index]} {
-    return [node_field $side.T0 $side.issued [expr {$index - 15}] [expr {$index == 14}]]
-  }
-  if {[regexp "^R:u_$side\\.u_level(\\d)\\.(u_control\\.g_op_register\\.)?op_q\\\[(\\d+)\\\]" $key -> side level macro index]} {
-    set low [expr {$level < 3 ? 23 : 23 + $level}]
-    return [node_field $side.T[expr {$level + 1}] $side.op$level [expr {$index - $low}] [expr {$index == $low - 7}]]
-  }
-  if {[regexp "^R:u_$side\\.u_level(\\d)\\.g_book\\\[(\\d+)\\\]\\.row_q\\\[(\\d+)\\\]" $key -> side level book index]} {
-    set node [expr {$index / 28}]
-    set role [expr {$level == 0 || $node % 2 == 0 ? "L" : "R"}]
-    return [node_field $side.$role$level $side.book$level.$book.$node [expr {$index % 28 - 13}] [expr {$index % 28 == 6}]]
-  }
-  if {[regexp "^R:u_$side\\.u_level(\\d)\\.u_control\\.write_pair_q\\\[(\\d+)\\\]" $key -> side level index]} {
-    set node [expr {$index / 28}]
-    return [node_field $side.[expr {$node ? "R" : "L"}]$level $side.pair$level.$node [expr {$index % 28 - 13}] [expr {$index % 28 == 6}]]
-  }
-  if {[regexp "^M:u_$side\\.u_level(\\d)\\.u_nodes(_left|_right)?\\.\[^/\]*/rd_out\\\[(\\d+)\\\]" $key -> side level half index]} {
-    set node [expr {$index / 28}]
-    if {$node > 1} {
-      return {}
-    }
-    set role [expr {$half eq "_right" || $node == 1 ? "R" : "L"}]
-    return [node_field $side.$role$level $side.memory$level$half.$node [expr {$index % 28 - 13}] [expr {$index % 28 == 6}]]
-  }
-  return {}
-}
-
-proc node_field {group field price implied} {
-  if {$implied} {
-    return [list $group $field implied]
-  }
-  if {$price >= 0 && $price < 15} {
-    return [list $group $field $price]
-  }
-  return {}
-}
-
-# The compares of each level: is_better(side, a, b) for the pairs token-left, token-right and
-# right-left; level 0 has the root alone.
-proc level_compares {side level} {
-  if {$level == 0} {
-    return [list [list $side.T0 $side.L0]]
-  }
-  return [list [list $side.T$level $side.L$level] [list $side.T$level $side.R$level] [list $side.R$level $side.L$level]]
-}
-
-# The gates of one compare: every input comes from the two operands' price bits or from another
-# such gate. A gate that sees one operand alone belongs to it only if the compare alone reads it.
-# Returns the gates, and for each comparator (a connected set of them) the pins that read either
-# operand's lowest price bit.
-proc compare_region {netlist readers operands first second} {
-  set leaves {}
-  foreach group [list $first $second] side {a b} {
-    for {set bit 0} {$bit < 15} {incr bit} {
-      foreach entry [dict get $operands $group $bit] {
-        lassign $entry net polarity
-        dict set leaves $net [list $side $bit $polarity]
-      }
-    }
-  }
-  set members {}
-  set sides {}
-  foreach gate [dict get $netlist gates] {
-    lassign $gate name master procedure inputs output
-    if {[dict exists $leaves $output] || ![llength $inputs]} continue
-    set seen {}
-    set inside 1
-    foreach net $inputs {
-      if {[dict exists $leaves $net]} {
-        dict set seen [lindex [dict get $leaves $net] 0] 1
-      } elseif {[dict exists $sides $net]} {
-        foreach side [dict get $sides $net] {
-          dict set seen $side 1
-        }
-      } elseif {$net ni {1'b0 1'b1}} {
-        set inside 0
-        break
-      }
-    }
-    if {!$inside} continue
-    dict set sides $output [dict keys $seen]
-    dict lappend members $name $gate
-  }
-
-  # Pruning until no gate reads a dropped gate or feeds logic outside with one operand alone
-  set changed 1
-  while {$changed} {
-    set changed 0
-    set driven {}
-    dict for {name gates} $members {
-      foreach gate $gates {
-        dict set driven [lindex $gate 4] 1
-      }
-    }
-    dict for {name gates} $members {
-      set keep 1
-      foreach gate $gates {
-        lassign $gate name master procedure inputs output
-        foreach net $inputs {
-          if {![dict exists $leaves $net] && ![dict exists $driven $net] && $net ni {1'b0 1'b1}} {
-            set keep 0
-          }
-        }
-        if {[llength [dict get $sides $output]] < 2 && [dict exists $readers $output]} {
-          foreach reader [dict get $readers $output] {
-            if {![dict exists $members $reader]} {
-              set keep 0
-            }
-          }
-        }
-      }
-      if {!$keep} {
-        set members [dict remove $members $name]
-        set changed 1
-      }
-    }
-  }
-
-  # Connected gates form one comparator; synthesis may have made several copies of a compare.
-  set driver {}
-  dict for {name gates} $members {
-    foreach gate $gates {
-      dict set driver [lindex $gate 4] $name
-    }
-    set root($name) $name
-  }
-  dict for {name gates} $members {
-    foreach gate $gates {
-      foreach net [lindex $gate 3] {
-        if {[dict exists $driver $net]} {
-          set one [find_root root $name]
-          set two [find_root root [dict get $driver $net]]
-          set root($one) $two
-        }
-      }
-    }
-  }
-  set comparators {}
-  dict for {name gates} $members {
-    lassign [lindex $gates 0] name master procedure inputs
-    foreach net $inputs pin [dict get [eco::cell_function $master] inputs] {
-      if {[dict exists $leaves $net] && [lindex [dict get $leaves $net] 1] == 0} {
-        lassign [dict get $leaves $net] side bit polarity
-        dict lappend comparators [find_root root $name] [list $name $pin $net $side $polarity]
-      }
-    }
-  }
-  return [dict create gates [dict keys $members] comparators [dict values $comparators]]
-}
-
-proc find_root {array_name name} {
-  upvar $array_name root
-  while {$root($name) ne $name} {
-    set name $root($name)
-  }
-  return $name
-}
 
 # NEW TIE TERMS
 # Each lowest price bit that a comparator reads, in the polarity that it reads, passes one gate. On
@@ -358,20 +197,6 @@ proc earliest {entries polarity} {
   return $best
 }
 
-# Latest arrival of a net's driver at the slow corner, in ps
-proc arrival {name} {
-  set net [eco::net $name]
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL"} {
-    set pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
-  } else {
-    set pin [get_ports -quiet [[lindex [$net getBTerms] 0] getName]]
-  }
-  set times [lmap property {arrival_max_rise arrival_max_fall} { get_property $pin $property }]
-  set times [lsearch -all -inline -not $times ""]
-  return [expr {[llength $times] ? [tcl::mathfunc::max {*}$times] : 0.0}]
-}
-
 # A copy of the gates between a net and the lowest price bits of the nodes that it selects, with
 # each node's implied flag in place of its price bit. Gates that do not see a price bit (the
 # selects) are shared, not copied.
@@ -440,11 +265,35 @@ proc need {array_name side polarity} {
   upvar place place
   upvar flavour flavour
   if {$implied($side,$polarity) eq ""} {
-    set output [eco::patch_net patch]
-    eco::patch_cell patch INVx1_ASAP7_75t_$flavour [dict create A $implied($side,[expr {!$polarity}]) Y $output] $place
-    set implied($side,$polarity) $output
+    set source $implied($side,[expr {!$polarity}])
+    # The complement of an inverter's output, in the patch or the database, is its input.
+    set input [inverter_input $patch $source]
+    if {$input ne ""} {
+      set implied($side,$polarity) $input
+    } else {
+      set output [eco::patch_net patch]
+      eco::patch_cell patch INVx1_ASAP7_75t_$flavour [dict create A $source Y $output] $place
+      set implied($side,$polarity) $output
+    }
   }
   return $implied($side,$polarity)
+}
+
+proc inverter_input {patch net} {
+  global driver_gate
+  foreach cell [dict get $patch cells] {
+    lassign $cell name master pins
+    if {[string match INVx* $master] && [dict get $pins Y] eq $net} {
+      return [dict get $pins A]
+    }
+  }
+  if {[dict exists $driver_gate $net]} {
+    lassign [dict get $driver_gate $net] name master procedure inputs
+    if {[string match INVx* $master]} {
+      return [lindex $inputs 0]
+    }
+  }
+  return ""
 }
 
 # NETLISTS
@@ -535,34 +384,7 @@ note "copied cones: [llength $cone] gates of the ECO synthesis have no counterpa
 # OPERAND NETS
 # With every node of a group equal, a net that carries one group's bit is found by its value.
 # operands: group -> bit -> {net polarity} ...
-functional groups
-dict for {key source} [dict get $db sources] {
-  if {[string match R:* $key]} {
-    set key [string range $key 0 [string last / $key]-1]
-  }
-  set found [node_bit $key]
-  if {$found eq ""} continue
-  lassign $found group field bit
-  if {![info exists group_word($group,$bit)]} {
-    set group_word($group,$bit) [eco::random_word]
-  }
-  set groups($key) $group_word($group,$bit)
-}
-eco::simulate $db groups group_signal
-foreach name [array names group_word] {
-  set word_of($group_word($name)) [list $name 1]
-  set word_of([expr {~$group_word($name) & $eco::mask}]) [list $name 0]
-}
-foreach net [array names group_signal] {
-  if {[info exists word_of($group_signal($net))]} {
-    lassign $word_of($group_signal($net)) name polarity
-    lappend carried($name) [list $net $polarity]
-  }
-}
-set operands {}
-foreach name [array names carried] {
-  dict set operands {*}[split $name ,] $carried($name)
-}
+set operands [compare_operands $db]
 
 # PAIR PATTERNS
 # Each node's lowest price bit and implied flag take one random value, the same for both.
@@ -605,6 +427,7 @@ foreach gate [dict get $db gates] {
   dict set driver_gate [lindex $gate 4] $gate
 }
 set cloned 0
+# A flag that comes after its price bit is copied from the price bit's selection, of spares.
 set late_flag_margin 0.0
 
 # PATCH
@@ -617,6 +440,8 @@ set late_flag_margin 0.0
 # compare, is the longer compare's lowest stage.
 set readers [eco::readers $db]
 set patch [eco::patch_create]
+set cell_islands {}
+set stage_rewires {}
 set compare_places {}
 foreach side {bid ask} {
   foreach level {0 1 2 3 4 5} {
@@ -629,6 +454,8 @@ foreach side {bid ask} {
       }
       set kinds [expr {$side eq "bid" ? {or and} : {and or}}]
       set before [dict get $patch count]
+      set cells_before [llength [dict get $patch cells]]
+      set rewires_before [llength [dict get $patch rewires]]
       foreach comparator $comparators {
         set place [patch_compare patch $operands $comparator $first $second $kinds $new_cell_flavour]
         dict lappend compare_places $side.$level $place
@@ -636,6 +463,14 @@ foreach side {bid ask} {
       note [format "compare %-8s against %-8s %3d gates in %d comparators, %d pins, %d new cells near (%.1f, %.1f)" \
         $first $second [llength [dict get $region gates]] [llength $comparators] [llength [concat {*}$comparators]] \
         [expr {([dict get $patch count] - $before) / 2}] {*}$place]
+      # The level's own islands serve its cells: the one at its compares and, at a flop level, the
+      # one at its price-bit selections.
+      foreach cell [lrange [dict get $patch cells] $cells_before end] {
+        dict set cell_islands [lindex $cell 0] [list ${side}_level$level ${side}_select$level]
+      }
+      foreach rewire [lrange [dict get $patch rewires] $rewires_before end] {
+        dict lappend stage_rewires $side.$level $rewire
+      }
     }
   }
 }
@@ -685,30 +520,51 @@ dict for {level places} $compare_places {
 
 # COMPARE PATHS
 # Worst setup slack at the slow corner of the paths through the pins that the patch moves
-proc compare_slacks {patch} {
+proc compare_slacks {patch {rewires ""}} {
   set pins {}
-  foreach rewire [dict get $patch rewires] {
+  foreach rewire [expr {$rewires eq "" ? [dict get $patch rewires] : $rewires}] {
     lassign $rewire name pin
     lappend pins [get_pins -quiet "[[eco::inst $name] getName]/$pin"]
   }
   set paths [find_timing_paths -through $pins -path_delay max -sort_by_slack -group_path_count 1]
   return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
 }
+
+# The same for each level stage: side.level -> slack
+proc stage_slacks {patch} {
+  set slacks {}
+  dict for {stage rewires} $::stage_rewires {
+    dict set slacks $stage [compare_slacks $patch $rewires]
+  }
+  return $slacks
+}
+proc note_stage_slacks {label before after} {
+  set line "$label:"
+  dict for {stage slack} $after {
+    append line [format " %s %.1f (%.1f)" $stage $slack [dict get $before $stage]]
+  }
+  note $line
+}
 set slack_before [compare_slacks $patch]
+set stages_before [stage_slacks $patch]
 set worst_before [worst_slack -max]
 set hold_before [worst_slack -min]
 note [format "timing of the base: compare paths %.1f ps, worst setup %.1f ps, worst hold %.1f ps" $slack_before $worst_before $hold_before]
 
 # LAYOUT
-# Fill is taken out so that new cells find room, and put back after routing. Only new cells move:
-# the placer sees every other cell locked.
+# Metal only: every cell of the patch is a spare of the base, taken where it stands, and only the
+# touched nets are routed again. No cell is added, removed, resized or moved, fill included.
 set before [eco::snapshot]
-remove_fillers
 global_route -start_incremental
-set touched [eco::apply_patch $patch $islands $spare_radius]
-set removed [eco::sweep [dict get $touched nets]]
-global_connect
-eco::legalize [dict get $touched created]
+set touched [eco::connect_spares $patch $islands $cell_islands]
+foreach entry [dict get $touched spares] {
+  note [format "eco: %s is spare %s (%s), %.1f um from its gates" {*}[lrange $entry 0 3]]
+}
+foreach entry [dict get $touched spares] {
+  if {[lindex $entry 4]} {
+    note [format "eco: %s found no spare of its kind in its level's islands and took %s" {*}[lrange $entry 0 1]]
+  }
+}
 foreach name [dict get $touched nets] {
   set net [eco::net $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -717,26 +573,13 @@ foreach name [dict get $touched nets] {
 }
 global_route -end_incremental -congestion_report_file $build/reports/eco_global.rpt
 estimate_parasitics -global_routing
-note [format "after placement: compare paths %.1f ps, worst setup %.1f ps (global route estimate)" [compare_slacks $patch] [worst_slack -max]]
-
-# LOCAL REPAIR
-# The stock repair resized over a thousand cells here, so the worst paths are sized one cell at a
-# time instead; nothing is buffered, cloned or moved, and the clock tree stays as it is. A resized
-# cell keeps its place, and its nets are routed again.
-global_route -start_incremental
-set resized [eco::size_up $sizing_limit $repair_margin]
-foreach name $resized {
-  foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+note [format "after connection: compare paths %.1f ps, worst setup %.1f ps (global route estimate)" [compare_slacks $patch] [worst_slack -max]]
+note_stage_slacks "compare paths by level stage after connection (base), ps" $stages_before [stage_slacks $patch]
+if {$stage ne "6_final"} {
+  report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} > $build/reports/eco_$stage.txt
+  close $report
+  exit
 }
-global_route -end_incremental -congestion_report_file $build/reports/eco_repair.rpt
-estimate_parasitics -global_routing
-note [format "after repair: %d cells resized, compare paths %.1f ps, worst setup %.1f ps (global route estimate)" \
-  [llength $resized] [compare_slacks $patch] [worst_slack -max]]
 
 # DETAILED ROUTE
 detailed_route -output_drc $build/reports/eco_route.drc.rpt \
@@ -744,9 +587,7 @@ detailed_route -output_drc $build/reports/eco_route.drc.rpt \
 detailed_route -check_only -output_drc $build/reports/6_final.check.rpt
 note "route: [count_violations $build/reports/6_final.check.rpt] violations left"
 
-# FILL
-filler_placement $fill_cells
-global_connect
+# The fill stays as in the base.
 check_placement -verbose
 
 # CHANGES
@@ -754,8 +595,7 @@ set changes [eco::changes $before [eco::snapshot]]
 foreach kind {added removed resized moved} {
   note [format "cells %-8s %3d %s" $kind [llength [dict get $changes $kind]] [lrange [dict get $changes $kind] 0 7]]
 }
-note "spares taken: [llength [dict get $touched spares]] [dict get $touched spares]"
-note "new cells: [llength [dict get $touched created]]; cells swept: [llength $removed] $removed"
+note "spares taken: [llength [dict get $touched spares]]"
 
 # OUTPUTS
 save_stage 6_final
@@ -771,4 +611,5 @@ report_stage 6_final
 report_macro_paths 6_final
 note [format "timing of the ECO: compare paths %.1f ps (base %.1f), worst setup %.1f ps (base %.1f), worst hold %.1f ps (base %.1f)" \
   [compare_slacks $patch] $slack_before [worst_slack -max] $worst_before [worst_slack -min] $hold_before]
+note_stage_slacks "compare paths by level stage in the ECO (base), ps" $stages_before [stage_slacks $patch]
 close $report

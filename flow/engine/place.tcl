@@ -2,6 +2,10 @@ source flow/lib/common.tcl
 source flow/lib/macros.tcl
 source flow/lib/scan.tcl
 source flow/lib/spares.tcl
+source flow/lib/eco_netlist.tcl
+source flow/lib/eco_layout.tcl
+source flow/lib/compares.tcl
+source flow/engine/spare_plan.tcl
 source flow/$block/setup.tcl
 open_stage 2_grid
 set_dont_use $::env(KIT_DONT_USE)
@@ -14,29 +18,21 @@ global_placement -timing_driven -routability_driven -density $placement_density
 stitch_scan_chains $core_chains $ring_chain BUFx2_ASAP7_75t_R AND2x2_ASAP7_75t_R
 
 # SPARE ISLANDS
-# One island on the inner side of each node column where two levels meet, and two beside the flop levels.
+# One island at the centre of each level stage's compare gates, in both pipelines, found in the
+# placed netlist: the kinds and numbers of flow/engine/spare_plan.tcl, inputs tied low, no flops.
+eco::set_width 64
+expr {srand(20260101)}
+set netlist [eco::netlist_from_block]
+set centres [compare_centres $netlist [compare_operands $netlist]]
 set spares 0
-foreach side {bid ask} {
-  set macros [find_side_macros $side]
-  foreach {level role} {3 level3_right 4 level4 5 level5} {
-    set box [[dict get $macros $role] getBBox]
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set y [expr {double([$box yMax]) / $dbu}]
-    if {$side eq "bid"} {
-      set x [expr {double([$box xMax]) / $dbu + $macro_halo + 6.0}]
-    } else {
-      set x [expr {double([$box xMin]) / $dbu - $macro_halo - 8.4}]
-    }
-    if {$level == 5} {
-      set y [expr {$y - 21.0}]
-    }
-    incr spares [place_spare_island ${side}_level$level $x $y $spare_cells $spare_tie]
-  }
+dict for {stage centre} $centres {
+  lassign [split $stage .] side level
+  lassign $centre x y gates
+  set placed [place_spare_island ${side}_level$level $x $y [dict get $spare_plan $level] $spare_tie]
+  puts [format "spare island %s_level%d: %d cells at (%.1f, %.1f), the centre of %d compare gates" $side $level $placed $x $y $gates]
+  incr spares $placed
 }
-foreach {name share} {west 0.38 east 0.58} {
-  incr spares [place_spare_island flops_$name [expr {$share * $die_width}] [expr {0.35 * $die_height}] $spare_cells $spare_tie]
-}
-puts "spares: $spares cells in 8 islands"
+puts "spares: $spares cells in [dict size $centres] islands"
 
 # The scan gates and spares join the supplies.
 global_connect

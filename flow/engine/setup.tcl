@@ -76,17 +76,8 @@ set placement_density 0.70
 set port_buffer BUFx3_ASAP7_75t_R
 
 # SPARES
-# An island beside each macro level stage and two beside the flop levels, with no flops.
-set spare_cells {
-  NAND2x1_ASAP7_75t_L 4
-  NOR2x1_ASAP7_75t_L 4
-  AOI21x1_ASAP7_75t_L 3
-  OAI21x1_ASAP7_75t_L 3
-  AOI22x1_ASAP7_75t_L 2
-  OAI22x1_ASAP7_75t_L 2
-  XNOR2x1_ASAP7_75t_L 3
-  INVx2_ASAP7_75t_L 4
-}
+# An island at the centre of each level stage's compare gates in both pipelines, as
+# flow/engine/spare_plan.tcl plans them, with no flops.
 set spare_tie TIELOx1_ASAP7_75t_L
 
 # ABSTRACT

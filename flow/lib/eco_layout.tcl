@@ -146,6 +146,87 @@ proc eco::apply_patch {patch islands radius} {
   return [dict create created $created spares $spares nets [dict keys $nets]]
 }
 
+# METAL-ONLY PATCH
+# Every cell of the patch is served by a spare of the same kind (the master without its drive
+# strength and threshold flavour), the nearest one not yet taken in the islands that cell_islands
+# gives it (cell name -> island names), else the nearest one anywhere; no cell is made, moved or
+# removed. A spare gives up its tied inputs and keeps its place. Returns the spares taken (patch cell,
+# spare, master, distance, 1 if outside its islands) and the nets whose pins changed; stops with the
+# cells that found no spare.
+proc eco::kind {master} {
+  return [regsub {x[0-9p]+f?_ASAP7_75t_[A-Z]+$} $master {}]
+}
+
+proc eco::connect_spares {patch islands cell_islands} {
+  variable taken
+  set nets {}
+  set served {}
+  set missing {}
+  foreach cell [dict get $patch cells] {
+    lassign $cell name master pins near
+    set kind [kind $master]
+    set own [expr {[dict exists $cell_islands $name] ? [dict get $cell_islands $name] : {}}]
+    set best ""
+    foreach pass {own any} {
+      dict for {island data} $islands {
+        if {$pass eq "own" && $island ni $own} continue
+        foreach inst [dict get $data cells] {
+          set spare_master [[$inst getMaster] getName]
+          if {[kind $spare_master] ne $kind || [info exists taken([$inst getName])]} continue
+          # The same master wins a tie of distance
+          set distance [expr {[distance [inst_place $inst] $near] + ($spare_master eq $master ? 0.0 : 0.01)}]
+          if {$best eq "" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+          }
+        }
+      }
+      if {$best ne ""} break
+    }
+    set outside [expr {$pass eq "any" && [llength $own]}]
+    if {$best eq ""} {
+      lappend missing "$name ($master near [format {(%.1f, %.1f)} {*}$near])"
+      continue
+    }
+    set taken([$best getName]) 1
+    foreach net [dict values $pins] {
+      if {[net $net] eq "NULL"} {
+        odb::dbNet_create [ord::get_db_block] $net
+      }
+      dict set nets $net 1
+    }
+    $best setDoNotTouch 0
+    foreach iterm [$best getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      if {[$iterm getNet] ne "NULL"} {
+        dict set nets [[$iterm getNet] getName] 1
+        [$iterm getNet] setDoNotTouch 0
+        $iterm disconnect
+      }
+    }
+    dict for {pin net} $pins {
+      set iterm [$best findITerm $pin]
+      if {$iterm eq "NULL"} {
+        error "eco: spare [$best getName] ([[$best getMaster] getName]) has no pin $pin of $master"
+      }
+      $iterm connect [net $net]
+    }
+    lappend served [list $name [$best getName] [[$best getMaster] getName] $best_distance $outside]
+  }
+  if {[llength $missing]} {
+    error "eco: [llength $missing] cells of the patch found no spare of their kind: [lrange $missing 0 9]"
+  }
+  foreach rewire [dict get $patch rewires] {
+    lassign $rewire name pin net
+    set iterm [[inst $name] findITerm $pin]
+    dict set nets [[$iterm getNet] getName] 1
+    $iterm disconnect
+    $iterm connect [net $net]
+    dict set nets $net 1
+  }
+  return [dict create spares $served nets [dict keys $nets]]
+}
+
 # Cells whose output drives nothing after the patch, and the cells before them that only they read
 proc eco::sweep {nets} {
   set removed {}

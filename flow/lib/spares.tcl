@@ -8,6 +8,7 @@ proc place_spare_island {name x y cells tie_master} {
   $tie setLocation [um $x] [um $y]
   $tie setPlacementStatus PLACED
   set index 0
+  set rows [expr {([tcl::mathop::+ {*}[dict values $cells]] + 7) / 8}]
   foreach {master count} $cells {
     for {set copy 0} {$copy < $count} {incr copy} {
       set inst [odb::dbInst_create $block [$db findMaster $master] "spare_${name}_$index"]
@@ -16,8 +17,9 @@ proc place_spare_island {name x y cells tie_master} {
           $iterm connect $low
         }
       }
-      # Four cells a row, so that an island keeps to a few square micrometres
-      $inst setLocation [um [expr {$x + ($index % 4) * 0.6}]] [um [expr {$y + ($index / 4) * 0.27}]]
+      # Rows of eight about the centre, so that an island stays near square; the legalizer spreads it
+      set row [expr {$index / 8}]
+      $inst setLocation [um [expr {$x + ($index % 8 - 4) * 0.6}]] [um [expr {$y + ($row - $rows / 2) * 0.27}]]
       $inst setPlacementStatus PLACED
       incr index
     }
