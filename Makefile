@@ -89,12 +89,12 @@ build/engine/stamps/3_place: build/engine/2_grid.odb flow/engine/setup.tcl flow/
 build/engine/3_place.odb: build/engine/stamps/3_place
 	$(call layout,engine,flow/engine/place.tcl,build/engine/logs/3_place.log)
 
-build/engine/stamps/4_clock: build/engine/3_place.odb flow/engine/setup.tcl flow/engine/clock.tcl constraints/engine.sdc $(FLOW_LIB) FORCE
+build/engine/stamps/4_clock: build/engine/3_place.odb flow/engine/setup.tcl flow/engine/clock.tcl flow/lib/compares.tcl flow/lib/eco_netlist.tcl flow/lib/eco_layout.tcl constraints/engine.sdc $(FLOW_LIB) FORCE
 	$(call stamp)
 build/engine/4_clock.odb: build/engine/stamps/4_clock
 	$(call layout,engine,flow/engine/clock.tcl,build/engine/logs/4_clock.log)
 
-build/engine/stamps/5_1_global: build/engine/4_clock.odb flow/engine/setup.tcl flow/lib/global_route.tcl constraints/engine.sdc $(FLOW_LIB) FORCE
+build/engine/stamps/5_1_global: build/engine/4_clock.odb flow/engine/setup.tcl flow/lib/global_route.tcl flow/lib/compares.tcl flow/lib/eco_netlist.tcl flow/lib/eco_layout.tcl constraints/engine.sdc $(FLOW_LIB) FORCE
 	$(call stamp)
 build/engine/5_1_global.odb: build/engine/stamps/5_1_global
 	$(call layout,engine,flow/lib/global_route.tcl,build/engine/logs/5_1_global.log)

@@ -39,6 +39,8 @@ result aspect_ratio [expr {abs($width / $height - $aspect) < 0.01}] [format "%.3
 # UTILIZATION
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
+set spare_count 0
 set macros {}
 foreach inst [$db_block getInsts] {
   set master [$inst getMaster]
@@ -49,6 +51,10 @@ foreach inst [$db_block getInsts] {
   } else {
     set cell_area [expr {$cell_area + $area}]
   }
+  if {[regexp {^spare_.+_\d+$} [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_count
+  }
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
@@ -58,6 +64,10 @@ if {$block eq "engine"} {
   if {$synthesized > 0} {
     set start [expr {100.0 * $synthesized / $core_area}]
     result starting_utilization [expr {abs($start - 62.0) <= 2.0}] [format "%.1f%% of the core, target 62%% within 2" $start]
+    # The spare plan's cells count as part of the start, since they are planned with the floorplan.
+    set with_spares [expr {100.0 * ($synthesized + $spare_area) / $core_area}]
+    result starting_utilization_with_spares [expr {abs($with_spares - 62.0) <= 2.0}] \
+      [format "%.1f%% of the core with %d spare cells of %.1f um2, target 62%% within 2" $with_spares $spare_count $spare_area]
   }
   result placed_utilization [expr {$utilization <= 75.0}] [format "%.1f%% placed, at most 75%%" $utilization]
 } else {

@@ -1,5 +1,8 @@
 source flow/lib/common.tcl
 source flow/lib/clock.tcl
+source flow/lib/eco_netlist.tcl
+source flow/lib/eco_layout.tcl
+source flow/lib/compares.tcl
 source flow/$block/setup.tcl
 read_kit_corners
 read_db $build/3_place.odb
@@ -30,9 +33,15 @@ set_propagated_clock [all_clocks]
 # REPAIR
 estimate_parasitics -placement
 repair_clock_nets
+eco::set_width 64
+expr {srand(20260101)}
+set netlist [eco::netlist_from_block]
+set margin_pins [compare_pins $netlist [compare_operands $netlist] $compare_margin_levels]
+set_compare_margin $margin_pins $compare_margin
 set_loop_margin 1
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$repair_options
 set_loop_margin 0
+clear_compare_margin $margin_pins
 repair_timing -hold -hold_margin $hold_margin
 repair_shift_hold $hold_margin
 detailed_placement

@@ -80,6 +80,20 @@ set port_buffer BUFx3_ASAP7_75t_R
 # flow/engine/spare_plan.tcl plans them, with no flops.
 set spare_tie TIELOx1_ASAP7_75t_L
 
+# COMPARE MARGIN
+# A change of the tie rule puts a term ahead of each comparator's lowest price bits and, at the flop
+# levels, a copy of the price bit's selection for the implied flag, built of spares. While setup is
+# repaired, the paths through those comparator pins are held this many ps under the clock at every
+# level (flow/lib/compares.tcl): the memory levels' derate below covers only the paths from read data,
+# not those from the write bypass.
+set compare_margin 80
+set compare_margin_levels {0 1 2 3 4 5}
+# The ECO stage finds each compare by its gates, between the operands' price bits and the child
+# choice. Logic that repair rebuilds across a price-bit selection and its comparator hides the compare
+# (seen at bid level 3 after the clock tree's repair), so repair after the clock tree and at global
+# route sizes and buffers only and keeps the logic as placement left it.
+set repair_options {-skip_pin_swap}
+
 # ABSTRACT
 # The top's views come from the routed engine with its extracted parasitics.
 set abstract_source 6_final

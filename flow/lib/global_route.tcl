@@ -1,5 +1,10 @@
 source flow/lib/common.tcl
 source flow/$block/setup.tcl
+if {[info exists compare_margin]} {
+  source flow/lib/eco_netlist.tcl
+  source flow/lib/eco_layout.tcl
+  source flow/lib/compares.tcl
+}
 read_kit_corners
 read_db $build/4_clock.odb
 set ::clock_tree_built 1
@@ -24,10 +29,23 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_global.design.rpt
 
 estimate_parasitics -global_routing
+if {[info exists compare_margin]} {
+  eco::set_width 64
+  expr {srand(20260101)}
+  set netlist [eco::netlist_from_block]
+  set margin_pins [compare_pins $netlist [compare_operands $netlist] $compare_margin_levels]
+  set_compare_margin $margin_pins $compare_margin
+}
 if {[info exists loop_memories]} {
   set_loop_margin 1
 }
-repair_timing -setup -setup_margin $setup_margin
+if {![info exists repair_options]} {
+  set repair_options {}
+}
+repair_timing -setup -setup_margin $setup_margin {*}$repair_options
+if {[info exists compare_margin]} {
+  clear_compare_margin $margin_pins
+}
 if {[info exists loop_memories]} {
   set_loop_margin 0
 }
