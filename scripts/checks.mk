@@ -41,27 +41,38 @@ checks-eco:
 	  CHECK_ENGINE_RUN=engine_eco CHECK_SORTER_RUN=sorter_eco CHECK_SORTER_DESIGN=sorter_eco \
 	  CHECK_TARGETS="check-scan check-fourstate check-flat-timing check-targets check-eco-cells"
 
-# ECO CELLS AT THE TOP
-# Stands in for sign-off's goal on cells added, resized and moved at the ECO top, which sign-off cannot
-# measure there (its frozen check refuses a start equal to the final layout): the ECO top's DEF against
-# the base top's, fill and taps aside. The ECO engine is counted the same way, to compare with its own
-# sign-off figure. The bad input is the ECO top with 301 cells moved one site, and must fail.
-ECO_CELL_LIMIT := 300
+# ECO CELLS AND SPARES
+# The ECO revision is metal-only at both levels. Its final DEFs against the base's, fill and taps
+# aside: no cell added, removed, resized or moved. At the top this stands in for sign-off's goal,
+# which sign-off cannot measure there (its frozen check refuses a start equal to the final layout); at
+# the engine it is counted the same way, to compare with the engine's own sign-off figure. The
+# engine's spares taken, from the base's and the ECO's final netlists, are at most 300. Bad inputs,
+# which must fail: the ECO top with one cell moved a site, and the base engine's netlist with 301
+# spares wired away from their tie.
+ECO_CELL_LIMIT := 0
+SPARE_LIMIT := 300
 check-eco-cells:
 	mkdir -p $(CHECKS)/eco
 	test -f build/sorter/6_final.def -a -f $(CHECK_SORTER_BUILD)/6_final.def -a -f build/engine/6_final.def -a -f $(CHECK_ENGINE_BUILD)/6_final.def \
-	  || { echo "FAIL $@: no final DEF of each level in both revisions"; exit 1; }
+	  -a -f build/engine/6_final.v -a -f $(CHECK_ENGINE_BUILD)/6_final.v \
+	  || { echo "FAIL $@: no final DEF and netlist of each level in both revisions"; exit 1; }
 	failed=0; \
 	$(PYTHON) scripts/eco_cells.py build/sorter/6_final.def $(CHECK_SORTER_BUILD)/6_final.def $(ECO_CELL_LIMIT) $(CHECKS)/eco/sorter.txt || failed=1; \
 	$(PYTHON) scripts/eco_cells.py build/engine/6_final.def $(CHECK_ENGINE_BUILD)/6_final.def $(ECO_CELL_LIMIT) $(CHECKS)/eco/engine.txt || failed=1; \
-	awk 'BEGIN {left = $(ECO_CELL_LIMIT) + 1} /^COMPONENTS/ {inside = 1} /^END COMPONENTS/ {inside = 0} \
+	$(PYTHON) scripts/spares_taken.py build/engine/6_final.v $(CHECK_ENGINE_BUILD)/6_final.v $(SPARE_LIMIT) $(CHECKS)/eco/spares.txt || failed=1; \
+	awk 'BEGIN {left = 1} /^COMPONENTS/ {inside = 1} /^END COMPONENTS/ {inside = 0} \
 	  inside && left > 0 && $$3 !~ /^(FILLER|TAPCELL|DECAP)/ && / PLACED \( / { \
 	    for (i = 1; i <= NF; i++) if ($$i == "(") { $$(i + 1) += 54; left--; break } } {print}' \
 	  $(CHECK_SORTER_BUILD)/6_final.def > $(CHECKS)/eco/moved.def; \
 	$(PYTHON) scripts/eco_cells.py build/sorter/6_final.def $(CHECKS)/eco/moved.def $(ECO_CELL_LIMIT) > $(CHECKS)/eco/bad.txt \
-	  && { echo "FAIL $@: 301 moved cells passed"; failed=1; }; \
-	grep "^FAIL eco cells: added + resized + moved = 301 " $(CHECKS)/eco/bad.txt || { echo "FAIL $@: the bad input failed for another reason"; cat $(CHECKS)/eco/bad.txt; failed=1; }; \
-	rm -f $(CHECKS)/eco/moved.def; \
+	  && { echo "FAIL $@: a moved cell passed"; failed=1; }; \
+	grep "^FAIL eco cells: added + removed + resized + moved = 1 " $(CHECKS)/eco/bad.txt || { echo "FAIL $@: the moved cell failed for another reason"; cat $(CHECKS)/eco/bad.txt; failed=1; }; \
+	awk 'BEGIN {left = $(SPARE_LIMIT) + 1} left > 0 && /^ *[A-Za-z0-9_]+ spare_[a-z0-9_]+_[0-9]+ \(\.[A-Z0-9]+\(spare_[a-z0-9_]+_low\)/ { \
+	    sub(/_low\)/, "_low_taken)"); left-- } {print}' build/engine/6_final.v > $(CHECKS)/eco/taken.v; \
+	$(PYTHON) scripts/spares_taken.py build/engine/6_final.v $(CHECKS)/eco/taken.v $(SPARE_LIMIT) > $(CHECKS)/eco/bad_spares.txt \
+	  && { echo "FAIL $@: 301 spares taken passed"; failed=1; }; \
+	grep "^FAIL spares taken: 301 " $(CHECKS)/eco/bad_spares.txt || { echo "FAIL $@: the 301 spares failed for another reason"; cat $(CHECKS)/eco/bad_spares.txt; failed=1; }; \
+	rm -f $(CHECKS)/eco/moved.def $(CHECKS)/eco/taken.v; \
 	exit $$failed
 
 # The kit's cell models come in the RVT flavour only. LVT and SLVT cells have the same function, so

@@ -12,7 +12,7 @@ import sys
 
 FIGURES = ["setup_slack_ns", "hold_slack_ns", "power_mw", "ir_drop_pct", "mutants_percent",
            "control_mutants_percent", "lines_percent", "branches_percent", "synth_cells",
-           "placed_cells", "cell_area_um2", "die_area_um2", "drc_violations", "eco_cells",
+           "placed_cells", "cell_area_um2", "die_area_um2", "drc_violations", "eco_cells", "eco_cell_changes",
            "cells_added", "cells_resized", "cells_removed", "eco_top_cells", "bench_cycles",
            "bench_latency_cycles", "bench_lane_accept_pct"]
 

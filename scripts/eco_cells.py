@@ -3,7 +3,7 @@
 
 Stands in for sign-off's ECO cell goal where sign-off cannot measure it (see the README): the ECO
 top against the base top. Every line of each COMPONENTS section must parse; the counts are checked
-against a limit on added + resized + moved.
+against a limit on added + removed + resized + moved.
 
     eco_cells.py START.def FINAL.def LIMIT [OUT.txt]
 """
@@ -83,7 +83,7 @@ def main():
     common = set(before) & set(after)
     resized = sorted(n for n in common if before[n][0] != after[n][0])
     moved = sorted(n for n in common if before[n][1:] != after[n][1:])
-    total = len(added) + len(resized) + len(moved)
+    total = len(added) + len(removed) + len(resized) + len(moved)
     lines = [
         f"start {start}: {len(before)} cells, {len(everything[0]) - len(before)} fill and tap cells",
         f"final {final}: {len(after)} cells, {len(everything[1]) - len(after)} fill and tap cells",
@@ -91,7 +91,7 @@ def main():
         f"cells_removed {len(removed)} {' '.join(removed[:8])}",
         f"cells_resized {len(resized)} {' '.join(resized[:8])}",
         f"cells_moved {len(moved)} {' '.join(moved[:8])}",
-        f"{'PASS' if total <= limit else 'FAIL'} eco cells: added + resized + moved = {total} (at most {limit})",
+        f"{'PASS' if total <= limit else 'FAIL'} eco cells: added + removed + resized + moved = {total} (at most {limit})",
     ]
     text = "\n".join(line.rstrip() for line in lines) + "\n"
     if len(sys.argv) == 5:

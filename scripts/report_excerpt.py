@@ -8,7 +8,7 @@ import json
 import sys
 
 FIGURES = ["setup_slack_ns", "hold_slack_ns", "power_mw", "ir_drop_pct", "mutants_percent",
-           "control_mutants_percent", "lines_percent", "branches_percent", "eco_cells", "cells_added",
+           "control_mutants_percent", "lines_percent", "branches_percent", "eco_cells", "eco_cell_changes", "cells_added",
            "cells_resized", "cells_moved", "cells_removed", "eco_top_cells", "die_area_um2", "synth_cells", "drc_violations",
            "bench_latency_cycles", "bench_lane_accept_pct"]
 

@@ -90,19 +90,20 @@ to = ["u_ring_reset.release_stages"]
 reason = "the ring reset is asserted asynchronously and released through its own synchronizer"
 
 # ECO
-# The ECO revision is the routed base with the outright-first compare patched in. The base is read
-# as its DEF, which the open tools read. Every cell of the base stays where it is: new cells take
-# sites that fill held, and fill is placed again after routing. What may differ:
+# The ECO revision is the routed base with the outright-first compare patched in, metal-only: the
+# patch is built of the base's spare cells, which stay where they are, and only the wiring of the nets
+# that it touches changes. The base is read as its DEF, which the open tools read. What may differ:
 # - the netlist and its logic, which the tie rule changes (equiv proves the result against the
 #   patched RTL's synthesis);
-# - the wiring of the nets that the ECO touches, on any signal layer, so no layer is frozen. The
-#   supply grid is special wiring that no ECO step edits, and grid and ir check it again.
+# - the wiring of the touched nets, on any signal layer. The supply grid is special wiring that no
+#   ECO step edits, and grid and ir check it again.
+# base_layers holds every cell, fill included, to its master and place.
 [frozen]
 start = "build/engine/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "the tie rule changes the compares' logic and the wiring of the nets that it touches; the rest of the base stays as it was"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
+reason = "a metal-only change: the tie rule rewires spare cells of the base and the nets that it touches; every cell and the rest of the base stay as they were"
 
 [[goal]]
-figure = "eco_cells"
-value = "cells_added + cells_resized + cells_moved"
-max = 300
+figure = "eco_cell_changes"
+value = "cells_added + cells_resized + cells_moved + cells_removed"
+max = 0
