@@ -66,11 +66,13 @@ def main():
         fail(f"{base_path}: no spare cells")
     taken = Counter()
     held = Counter()
+    kinds = {}
     for name, (island, master, pins) in sorted(base.items()):
         low = f"spare_{island}_low"
         if any(net not in ("", low) for net in pins.values()):
             fail(f"{base_path}: base spare {name} is not tied to {low}: {pins}")
         held[island] += 1
+        kinds.setdefault(island, Counter())[master.split("_ASAP7_75t_")[0]] += 1
         if name not in eco:
             fail(f"{eco_path}: spare {name} is missing")
         eco_island, eco_master, eco_pins = eco[name]
@@ -85,7 +87,8 @@ def main():
     lines = [f"base {base_path}: {len(base)} spares in {len(held)} islands",
              f"eco {eco_path}"]
     for island in sorted(held):
-        lines.append(f"island {island} taken {taken[island]} of {held[island]}")
+        held_kinds = " ".join(f"{kind} {count}" for kind, count in sorted(kinds[island].items()))
+        lines.append(f"island {island} taken {taken[island]} of {held[island]}: {held_kinds}")
     lines.append(f"{'PASS' if total <= limit else 'FAIL'} spares taken: {total} (at most {limit})")
     text = "\n".join(lines) + "\n"
     if len(sys.argv) == 5:
