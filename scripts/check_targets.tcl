@@ -48,6 +48,8 @@ row aspect_ratio [format "%.1f:1 within 1%%" $target] [format "%.3f:1 (%.2f x %.
 # Standard cells with a function: taps, fillers and decaps don't count.
 set cells 0
 set slvt 0
+set spare_cells 0
+set spare_area 0.0
 set cell_area 0.0
 set blocks {}
 foreach inst [$db_block getInsts] {
@@ -58,6 +60,10 @@ foreach inst [$db_block getInsts] {
     continue
   }
   if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
+  if {[regexp {^spare_.+_\d+$} [$inst getName]]} {
+    incr spare_cells
+    set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
   incr cells
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   if {[string match *_ASAP7_75t_SL $name]} {
@@ -100,6 +106,10 @@ if {$block eq "engine"} {
   set start [expr {100.0 * $::env(CHECK_SYNTH_AREA) / $core_area}]
   row starting_utilization "62% within 2 points" [format "%.1f%% (%.0f of %.0f um2)" $start $::env(CHECK_SYNTH_AREA) $core_area] \
     [expr {abs($start - 62.0) <= 2.0}]
+  # The spare plan's cells are planned with the floorplan, so they count into the start too.
+  set with_spares [expr {100.0 * ($::env(CHECK_SYNTH_AREA) + $spare_area) / $core_area}]
+  row starting_utilization_spares "62% within 2 points" [format "%.1f%% (%d spares, %.1f um2)" $with_spares $spare_cells $spare_area] \
+    [expr {abs($with_spares - 62.0) <= 2.0}]
   row placed_utilization "" [format "%.1f%% with the memories" [expr {100.0 * ($cell_area + $block_area) / $core_area}]] ""
 } else {
   row placed_utilization "" [format "%.1f%% of the core beside the engines" [expr {100.0 * $cell_area / ($core_area - $block_area)}]] ""
