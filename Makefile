@@ -120,6 +120,12 @@ build/engine/3_place.png: build/engine/3_place.def flow/lib/picture.tcl
 build/engine/6_final.png: build/engine/6_final.def flow/lib/picture.tcl
 	PICTURE_STAGE=6_final $(call picture,engine,flow/lib/picture.tcl,build/engine/logs/picture_final.log)
 
+# The spare plan on the routed engine (doc/engine_spares.png is a copy); the klayout module is in the
+# machine's own Python
+PYTHON_EXE ?= /opt/eda/bin/python
+build/engine/spares.png: build/engine/6_final.def scripts/spare_picture.py
+	$(PYTHON_EXE) scripts/spare_picture.py build/engine/6_final.def "$(KIT_LEFS) $(MACRO_LEFS)" $@
+
 # Views for the top, one corner a session
 build/engine/stamps/abstract: build/engine/6_final.odb build/engine/6_final.spef flow/engine/setup.tcl flow/lib/abstract.tcl constraints/engine.sdc $(FLOW_LIB) FORCE
 	$(call stamp)
