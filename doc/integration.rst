@@ -55,14 +55,23 @@ confirmation of the exchange's priority. The chip takes one of them once the rul
      - an outright level ranks ahead of an implied one
      - ``build/handoff/eco/engine``, ``build/handoff/eco/sorter``
 
-The ECO revision is a metal and cell change of the routed engine: 231 cells added or resized in the
-price compares, with the clock tree, macros, pins and power grid unchanged. The top is the same
-routed top in both, with the same pins, floorplan, grid and timing budgets; only the engine's layout
-and timing views differ. The ECO engine keeps less setup margin inside (see the ECO's run record)
+From release 1.1 the ECO revision is a metal-only change of the 1.1 base engine: the tie rule is
+wired from the base's spare cells (243 of its 1,550 spares, in the islands that the base placed
+beside each level's compares and price-bit selections), with no cell added, removed, resized or
+moved, fill included. Only metal and vias of the nets that the change touches differ from the base,
+so the base layers (cells, fill, taps and the clock tree's cells) of the two engine revisions are
+the same, and the clock tree, macros, pins and power grid are unchanged. The top is the same routed
+top in both, with the same pins, floorplan, grid and timing budgets; only the engine's layout and
+timing views differ. The ECO engine keeps less setup margin inside (see the release's run record)
 and the same port budgets. Event-to-update latency is 13 cycles in both. Sign-off compares the ECO
-top with the base top's final netlist (ports, logic, connections, clock tree, and no cell added,
-resized or removed), and not with its placement, because the ECO top's layout files are the base's
-own; the project's ``check-eco-cells`` counts 0 moved cells there.
+engine with the base engine's DEF (base layers, placement, ports, pins, outline, clock tree), and
+the ECO top with the base top's final netlist (ports, logic, connections, clock tree, and no cell
+added, resized or removed), not with its placement, because the ECO top's layout files are the
+base's own; the project's ``check-eco-cells`` counts 0 changed cells at both levels and the spares
+taken in the engine.
+
+Releases 1.0 and 1.0.1 shipped a different base engine (200 spares in 8 islands) and an ECO engine
+that placed 221 new cells and resized 10; their views are not interchangeable with 1.1's.
 
 Clocks
 ------

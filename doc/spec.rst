@@ -404,6 +404,51 @@ bottom row mirrored so that all engine pins face the spine channel between the r
 between engines are at most 12 um wide. The west column holds the lanes and the dispatch, the
 east column the final merge and the update lane registers.
 
+Spare cells
+~~~~~~~~~~~
+
+Release 1.1 gives the engine a spare plan for metal-only changes of the loop. A change of the heap
+order, such as the outright-first rule of the ECO revision, changes the compares of every level
+stage: each comparator's lowest price bits pass a tie term that also reads the compared nodes'
+implied flags, and where a flag comes later than its price bits, a copy of the price bit's
+selection brings it in with the flags' registers in place of the price bit's. Once the base layers
+are committed, such a change can only rewire cells that are already there, so the plan puts spares
+where those changes fall, of the kinds that they need:
+
+- Compare islands. One island at the centre of each level stage's compare gates, levels 0 to 5 in
+  both pipelines (12 islands). The placement stage finds the gates in the placed and repaired
+  netlist (the gates between two compared nodes' price bits) and takes their centre; no island
+  stands at a fixed fraction of the die. An island holds the tie terms (AO31 and OA31 on the
+  token's side; AO21, OA21, AOI21 and OAI21 on the other) and inverters in the numbers that the
+  cell-adding ECO of release 1.0 needed at that level, in the larger of the two pipelines, with half
+  again as margin; and two of each of AO21 and AO22 (x1, x2), OA21, AO31, OA31, AOI21, OAI21 and
+  AOI22 (the kit has no multiplexer: these serve as two-input selects), NAND2, NOR2, XNOR2 and INV
+  (x1, x2), AND2, OR2 (x2, x4), BUF (x2, x4), AND3, NAND3, OR3 and NOR3. At the memory levels it
+  also holds the 1.0 ECO's copies of the read-data and bypass selections, in the stronger drive.
+- Selection islands. At the flop levels (0 to 2) a child's flag is selected from the book's rows
+  later than its price bits, and a change copies the price bit's selection of wide selects (OA332,
+  OA222, AND5, AND4, OA211). A second island for each flop level and pipeline (6 islands) stands at
+  the centre of those selections' gates. It holds the 1.0 ECO's copies at that level, in the
+  stronger drive, with half again; four of each wide select; two each of a few simple kinds and one
+  of each kind that repair makes of a selection's gates; and, from the netlist, one spare of each
+  kind of the selection's gates for each gate, so that a copy of the whole selection finds its kinds.
+- Every spare is of the SLVT flavour, since a spare cannot be resized once taken. Its inputs are
+  tied low through one tie cell an island, and repair leaves spares and ties as they are.
+- The plan has no spare flops. A change of the heap order changes the compares, selections and
+  child choice, which are combinational; the stages' registers hold whole nodes and keep their
+  width. A spare flop would also need a clock leaf and a scan chain position in every engine.
+- Margin. A change puts a tie term, and at the flop levels a copied selection, ahead of each
+  comparator's lowest price bits. While setup is repaired (after placement, after the clock tree and
+  at global route), the paths through those comparator pins are held 80 ps under the clock at every
+  level, as a path delay of the flow's own; sign-off's constraints are unchanged. After placement,
+  repair sizes and buffers only and keeps the logic, so that a change finds each compare as placed.
+
+``flow/engine/spare_plan.tcl`` holds the numbers, generated from the 1.0 ECO by
+``scripts/spare_plan.py``. On the 1.1 base the plan places 1,550 spares in 18 islands, 203.2 um2 of
+cells. The starting utilization with them counted is 63.0% of the core (61.8% for the synthesized
+cells and macros alone), against the 62% target within the floorplan check's 2 points, inside the
+unchanged outline of 164.43 x 109.62 um.
+
 Die outlines
 ------------
 
