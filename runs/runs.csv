@@ -71,3 +71,22 @@ spare-t2-eco,f426b9b+spare-trial.patch,engine_eco,eco metal-only,-24.3,,8.6,,0,,
 spare-t3,f426b9b+spare-trial.patch,engine,route,32.4,,7.6,,0,12906.1,54636,74.0,spare-trial.rst
 spare-t3-eco,f426b9b+spare-trial.patch,engine_eco,eco metal-only,-29.3,,7.8,,0,,,,spare-trial.rst
 spare-t4-eco,f426b9b+spare-trial.patch,engine_eco,eco metal-only,-32.8,,7.8,,0,,,,spare-trial.rst
+spare-j1,5986850+,engine,placement (flag budgets; global route stopped at -156 ps),-157.0,,17.1,,,12349.4,49707,70.8,release-1.1.rst
+spare-j2,5986850+,engine_eco,eco judge at global route (stopped: a compare not found),,,,,,,,,release-1.1.rst
+spare-j4,5986850+,engine_eco,eco judge at global route (stopped: no NOR3x1 spare),,,,,,,,,release-1.1.rst
+spare-j5,5986850+,engine_eco,eco judge at global route,-35.9,,10.1,,,12932.7,55040,74.2,release-1.1.rst
+spare-j6,5986850+,engine_eco,eco judge at global route,4.6,,10.0,,,12930.5,54854,74.2,release-1.1.rst
+spare-j7,5986850+,engine_eco,eco judge at global route (stopped: no AOI211x1 spare),,,,,,,,,release-1.1.rst
+spare-j8,5986850+,engine_eco,eco judge at global route,5.5,,10.0,,,,,,release-1.1.rst
+spare-j8b,5986850+,engine_eco,eco judge at global route,14.9,,10.0,,,,,,release-1.1.rst
+spare-j9,5986850+,engine_eco,eco judge at global route,-1.4,,10.0,,,13062.8,55504,74.9,release-1.1.rst
+engine-11,92bfde3,engine,final (flow),20.7,,9.0,,0,13062.8,55504,74.9,release-1.1.rst
+engine-eco-11,92bfde3,engine_eco,eco metal-only (flow),18.1,,8.7,,0,13062.8,55504,74.9,release-1.1.rst
+engine-so11,92bfde3,engine,sign-off,27.6,,9.0,,0,13062.8,55504,74.9,release-1.1.rst
+engine-eco-so11,92bfde3,engine_eco,sign-off,27.0,,8.7,,0,13062.8,55504,74.9,release-1.1.rst
+sorter-so11r,92bfde3,sorter,sign-off (some groups),39.5,,9.8,,,109485.9,16377,84.9,release-1.1.rst
+sorter-eco-so11r,92bfde3,sorter_eco,sign-off (some groups),39.5,,9.8,,,109485.9,16377,84.9,release-1.1.rst
+engine-rel11,49e666a,engine,release,27.6,,9.0,,0,13062.8,55504,74.9,release-1.1.rst
+engine-eco-rel11,49e666a,engine_eco,release,27.0,,8.7,,0,13062.8,55504,74.9,release-1.1.rst
+sorter-rel11,49e666a,sorter,release,39.5,,9.8,,0,109485.9,16377,84.9,release-1.1.rst
+sorter-eco-rel11,49e666a,sorter_eco,release,39.5,,9.8,,0,109485.9,16377,84.9,release-1.1.rst
