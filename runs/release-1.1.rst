@@ -1,5 +1,5 @@
 Release 1.1: a spare plan, and the outright-first rule as a metal-only ECO
-=========================================================================
+==========================================================================
 
 Release 1.1 changes the engine's placement and repair (base revision 1.1) and replaces the ECO
 stage that placed new cells with one that only rewires spares (ECO revision 1.1). The RTL, the
