@@ -42,3 +42,10 @@ min = 50
 [[goal]]
 figure = "die_area_um2"
 max = 18025
+
+# POWER ON THE SUSTAINED WORKLOAD
+# Release 1.1 drew 100.5 mW an engine (engine-rel11), most of it at the memories' clock pins, which
+# toggle in every cycle while each pipeline takes one operation in six.
+[[goal]]
+figure = "power_mw"
+max = 72

@@ -72,3 +72,9 @@ max = 0
 [[goal]]
 figure = "die_area_um2"
 max = 130608
+
+# POWER ON THE SUSTAINED WORKLOAD
+# Six engines at 72 mW and the top's own logic.
+[[goal]]
+figure = "power_mw"
+max = 440
