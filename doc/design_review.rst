@@ -7,6 +7,16 @@ budgets. A second reading of the plan against the requirements added cases R2-1 
 row gives the failing case, its severity, the fix that the plan and the specification now carry,
 and the test or run that covers it. The status column says what has been run.
 
+The memory clock gates of release 1.2 changed the plan, and that change was reviewed the same
+way, by a reviewer who had no part in it and was given the requirements and the changed
+specification (rows R12-1 to R12-4). The reviewer worked these cases through the gated plan and
+found every access at an edge that its gate passes, with every enable from registers: a delete
+whose lookup meets the clear and set of an earlier add at level 4, issue gaps of two (forwarding)
+and of four or more, a core reset in mid-traffic and a reset during the sweep, the sweep itself,
+shift and capture with ``test_mode`` high and the way out of test mode, read data used only in the
+cycle after the read, the ECO's tie rule (which no enable reads), and the gates' delay against
+1.1's memory clock buffers from the kit's Liberty.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 26 18 8
@@ -52,7 +62,7 @@ and the test or run that covers it. The status column says what has been run.
      - A delete right behind the add of its slot finds the slot in no flop level or table, and a
        node moved by a stage whose table write has not landed is invisible.
      - serious
-     - Stages report every move. The lookup reads flops, the last six cycles of reports and the
+     - Stages report every move. The lookup reads flops, the last three cycles of reports and the
        tables; the delete then tracks its target from the reports of every older operation.
      - Add and delete of one slot at gaps 2 to 12; add, add, delete of the displaced node at gaps
        2, 4 and 6.
@@ -132,3 +142,38 @@ and the test or run that covers it. The status column says what has been run.
        and are reached through the handshake, whose request data registers are not reset.
      - Ring reset alone during traffic and during a ring write; sorting and counters unchanged.
      - bench case passes (commit 6d4e43f)
+   * - R12-1
+     - ``test_mode`` turns every memory clock gate on through shift and capture, so no scan
+       pattern detects a stuck-at fault in a gate's enable logic. An enable stuck at 0 stops
+       every access to its macro and passes every scan test. The flop levels' gates of 1.1 have
+       the same gap.
+     - minor
+     - No fix in the design. The specification states that the enables are tested by function
+       alone.
+     - ``make gate-compare`` (every port against 1.1, with its bad input of an enable held low);
+       the wrappers' assertions in every bench run
+     - listed
+   * - R12-2
+     - The specification gave the table read clock's enable as a delete at the head of the FIFO
+       or held in the waiting register. With an add held and a delete at the head, that reads on
+       where the RTL (rightly) reads off.
+     - minor
+     - The specification now gives the rule of the RTL: the operation that waits in the next
+       cycle.
+     - wording
+     - fixed in the specification
+   * - R12-3
+     - Nothing said that a core reset must follow test mode. Shift leaves scan data in the
+       registers and memories, and with ``rst_n`` high the engine would run from it. This was so
+       in 1.1 too.
+     - minor
+     - The specification and the integration notes require a core reset after test mode.
+     - wording
+     - fixed in the specification
+   * - R12-4
+     - DR-4 said that the lookup reads six cycles of reports; the specification and the RTL use
+       three.
+     - minor
+     - DR-4 corrected.
+     - wording
+     - fixed in this table

@@ -148,6 +148,10 @@ and no scan twin in the kit, so they are outside the chains. With ``scan_en`` lo
 input and output is gated low, at the engines' pins as well as at the ports, so ``scan_out`` stays
 low in functional use and the timing views show no scan path at the functional period.
 
+``test_mode`` also turns on every clock gate, the memories' gates included, so the memories are
+clocked in every shift and capture cycle. Shift leaves scan data in the registers and memories:
+assert ``rst_n`` after test mode and wait for ``init_done`` (the sweep) before sending events.
+
 Power
 -----
 

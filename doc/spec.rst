@@ -388,7 +388,59 @@ Full scan: each engine has ten ``clk`` chains and one ``ring_clk`` chain, and th
 gives 65 chains. No chain mixes clock domains. In ``shift`` both clocks run at 10 ns.
 
 Clock gates (the kit's ICG behind ``clock_gate``) hold the flop levels of each instrument and
-level; ``test_mode`` drives their test enable.
+level, and every memory clock pin (below); ``test_mode`` drives their test enable.
+
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+From release 1.2 each memory clock pin has a clock gate of its own, inside the memory wrappers
+(``sram_sp``, ``sram_2p``): one for each node macro of levels 3 to 5 (level 3's left and right
+macros apart), and one for the read clock and one for the write clock of each position table. That
+is ten gates a pipeline and 20 an engine, for its 14 macros. An enable that is on in cycle ``c``
+passes the edge that ends cycle ``c``; the gate latches it while the clock is low. ``test_mode``
+turns every gate on, so shift and capture see every edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin
+     - Enable in cycle ``c``
+     - Accesses that it covers
+   * - Node macro of level ``k``
+     - an operation stands at level ``k - 1`` with its valid and active bits set (the
+       operation register at level ``k - 1``'s input), or the level's write-back is made (write
+       register, and for level 3 the side that changed), or the reset sweep is active
+     - the read at the edge that starts cycle ``t + k``; the write three cycles later; the sweep
+   * - Position table, write clock
+     - the table's write enable: a slot cleared or set (registers ``clear_q``, ``set_q``) or the
+       sweep
+     - the two writes at the edges that end cycles ``t + k + 1`` and ``t + k + 2``; the sweep
+   * - Position table, read clock
+     - the entry's table read, for the operation that waits in the next cycle: the held operation
+       if it is a delete, else a delete at the head of the FIFO
+     - the entry's lookups, repeated while a delete is held
+
+Why each enable is early. The read of level ``k`` is issued by level ``k - 1``'s compares
+(``down_read``), which for levels 4 and 5 lie on the one-cycle loop; the gate's setup is at its own
+clock pin, earlier than the macro's, so that signal is not used. An operation reads level ``k`` only
+if it is valid and active at level ``k - 1``, and those two bits are registers, so the node enable
+comes from registers through two gates and is on in every cycle in which a read can be issued,
+whether or not the operation goes on. The write-back, table writes and sweep are registers already.
+The table read comes from the entry's registers and its issue choice, which are off the loop.
+
+Where the gate blocks an edge, the macro keeps its read data, as it does at an edge with its chip
+enable off. Every access is made at an edge that its gate passes, so the gated engine is the same
+cycle by cycle as release 1.1's at every port and register. Each wrapper asserts this: a read or
+write in a cycle whose gate is off (outside reset and with ``test_mode`` low) is an error.
+
+In ``test_mode`` every gate is on, so scan patterns do not reach the gates' enable logic. It is
+tested by function alone. Shift leaves scan data in the registers and memories, so a core reset
+must follow test mode before any event is sent; its sweep then empties the memories.
+
+Each gate stands beside its macro's clock pin. The clock tree is built without the gates; each then
+joins the register tree on the net that feeds the leaf driver nearest its macro, in the place of
+the buffer that fed the memory in 1.1, so that the gate's delay stands for that buffer's and the
+macro pin stays balanced with the registers that the loop ends at.
 
 Floorplan
 ---------
