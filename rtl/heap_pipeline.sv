@@ -160,13 +160,17 @@ module heap_pipeline import sorter_pkg::*; #(
     .lookup_nodes(level2_nodes)
   );
 
+  // A macro level's node clocks pass for an operation at the level above, whose valid and active bits
+  // are registers: only such an operation reads the level, and its read comes late from the compares.
   split_macro_level #(.SIDE(SIDE)) u_level3 (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .op_in(level2_op),
     .op_out(level3_op),
     .reports_q(reports_q),
     .reports(reports[7:6]),
+    .read_early(level1_op.valid && level1_op.active),
     .read(level2_down_read),
     .read_instrument(level1_op.instrument),
     .read_position(level2_down_position),
@@ -186,10 +190,12 @@ module heap_pipeline import sorter_pkg::*; #(
   macro_level #(.SIDE(SIDE), .LEVEL(4)) u_level4 (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .op_in(level3_op),
     .op_out(level4_op),
     .reports_q(reports_q),
     .reports(reports[9:8]),
+    .read_early(level2_op.valid && level2_op.active),
     .read(level3_down_read),
     .read_instrument(level2_op.instrument),
     .read_position(level3_down_position),
@@ -209,10 +215,12 @@ module heap_pipeline import sorter_pkg::*; #(
   macro_level #(.SIDE(SIDE), .LEVEL(5)) u_level5 (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .op_in(level4_op),
     .op_out(),
     .reports_q(reports_q),
     .reports(reports[11:10]),
+    .read_early(level3_op.valid && level3_op.active),
     .read(level4_down_read),
     .read_instrument(level3_op.instrument),
     .read_position(level4_down_position),

@@ -4,10 +4,12 @@ module split_macro_level import sorter_pkg::*; #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
   input  heap_op_t op_in,                                     // operation at this level
   output heap_op_t op_out,                                    // operation register toward the next level
   input  move_report_t [LEVELS*STAGE_REPORTS-1:0] reports_q,
   output move_report_t [STAGE_REPORTS-1:0] reports,
+  input  logic read_early,                                    // an operation at the level above, which may read this level
   input  logic read,                                          // read of this level's pair, from the level above
   input  logic [LOCAL_BITS-1:0] read_instrument,
   input  logic [4:0] read_position,
@@ -73,6 +75,8 @@ module split_macro_level import sorter_pkg::*; #(
   sram_sp #(.WORDS(1 << ADDRESS_BITS), .BITS(28)) u_nodes_left (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
+    .clock_enable(read_early || node_write_left),
     .read(node_read),
     .write(node_write_left),
     .address(node_address),
@@ -83,6 +87,8 @@ module split_macro_level import sorter_pkg::*; #(
   sram_sp #(.WORDS(1 << ADDRESS_BITS), .BITS(28)) u_nodes_right (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
+    .clock_enable(read_early || node_write_right),
     .read(node_read),
     .write(node_write_right),
     .address(node_address),
@@ -93,6 +99,10 @@ module split_macro_level import sorter_pkg::*; #(
   // POSITION TABLE
   sram_2p #(.WORDS(64), .BITS(64)) u_table (
     .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .read_clock_enable(table_read),
+    .write_clock_enable(table_write_enable),
     .read_enable(table_read),
     .read_address(table_read_address),
     .read_data(table_read_data),

@@ -4,7 +4,9 @@ module sram_sp #(
   parameter int BITS = 64
 ) (
   input  logic clk,
-  input  logic rst_n,                               // for the schedule check alone
+  input  logic rst_n,                               // for the checks alone
+  input  logic test_mode,                           // turns the clock gate on
+  input  logic clock_enable,                        // the macro's clock edge at the end of this cycle
   input  logic read,
   input  logic write,
   input  logic [$clog2(WORDS)-1:0] address,
@@ -13,8 +15,22 @@ module sram_sp #(
 );
 
   logic enable;
+  logic macro_clk;
 
   assign enable = read | write;
+
+  // CLOCK GATE
+  // The macro sees a clock edge only where the caller's early enable is on. The enable comes from
+  // registers, ahead of the read and write controls, which may come late from the loop.
+  clock_gate u_gate (
+    .clk(clk),
+    .enable(clock_enable),
+    .test_enable(test_mode),
+    .gated_clk(macro_clk)
+  );
+
+  // An access at an edge that the gate blocks would be lost.
+  access_clocked: assert property (@(posedge clk) disable iff (!rst_n) !(enable === 1'b1 && clock_enable !== 1'b1 && test_mode !== 1'b1));
 
   // The macro has one port, so a read and a write in one cycle is a schedule fault. The start state
   // before reset is arbitrary, so the check waits for reset.
@@ -23,7 +39,7 @@ module sram_sp #(
   // MACRO
   if (WORDS == 64 && BITS == 28) begin : g_64x28
     fakeram7_64x28 u_macro (
-      .clk(clk),
+      .clk(macro_clk),
       .ce_in(enable),
       .we_in(write),
       .addr_in(address),
@@ -32,7 +48,7 @@ module sram_sp #(
     );
   end else if (WORDS == 128 && BITS == 64) begin : g_128x64
     fakeram7_128x64 u_macro (
-      .clk(clk),
+      .clk(macro_clk),
       .ce_in(enable),
       .we_in(write),
       .addr_in(address),
@@ -41,7 +57,7 @@ module sram_sp #(
     );
   end else if (WORDS == 256 && BITS == 64) begin : g_256x64
     fakeram_256x64 u_macro (
-      .clk(clk),
+      .clk(macro_clk),
       .ce_in(enable),
       .we_in(write),
       .addr_in(address),
