@@ -618,6 +618,160 @@ with the new case) caught 26 of 30 (86.7%, 85% asked) and 18 of 20 in control (9
 survivor is killed, and the four above stay, with the reasons given, not proved. The ask case
 mirrors the bid one for a later draw; its own mutant was not applied.
 
+Memory clock gates (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 puts a clock gate on every memory clock pin (specification, Memory clock gates) and
+claims that the gated engine matches release 1.1 in every cycle. ``make gate-compare``
+(``scripts/loop.mk``) checks this at the engine's ports. It builds the 1.1 engine (49e666a) from
+the history beside the current RTL, with its modules renamed, as ``make loop-check`` does, and runs
+both through ``tests/loop/engine_compare_tb.sv``, which compares every output port (``credit``,
+``init_done``, ``up_valid``, ``up_data``, the ring outputs and ``scan_out``) at every falling edge
+of ``clk`` after the first reset. From then on the RTL's assertions are on in both engines, the
+wrappers' ``access_clocked``, ``read_clocked`` and ``write_clocked`` among them. Up to four runs go
+at once.
+
+Plusargs of the bench choose the traffic. Without them a run is loop-check's mixed traffic, whose
+figures they leave unchanged:
+
+- ``+traffic=workload``: both lanes offer an event in every cycle, to any book of either side, and
+  each epoch of 2,500 cycles steers the books towards a depth of 8 to 56 levels, so that nearly
+  every event is accepted;
+- ``+traffic=burst``: the same, but to one pipeline only, each lane in runs of one to six events on
+  one instrument;
+- ``+traffic=stall``: workload traffic while ``up_ready`` falls for 20 to 319 cycles now and then and
+  for 800 cycles once an epoch, which fills the update FIFOs, holds the entries and uses up the
+  credits;
+- ``+resets=random``: core resets of 4 to 11 cycles at random instead of every 9,000 cycles, a
+  quarter of them within 300 cycles of the last, so that many fall during the memory sweep;
+- ``+assertions_off``: the RTL's assertions stay off, so that the compare alone judges a bad input.
+
+The bench also counts, in the current engine, the operations issued into the heaps and, through
+``tests/loop/memory_activity.sv`` bound into each memory wrapper, the memory accesses and the
+edges that the 20 gates pass.
+
+We ran ``make gate-compare`` on a working tree whose RTL is that of 4df4686, with the bench's
+changes not yet committed. It took 190 s on 4 threads. Every run compared 2,000,000 cycles, and the
+cycles of a core reset itself are not counted. No output differed and no assertion fired in any run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Start, resets
+     - Events sent, accepted
+     - Operations issued
+     - Updates taken
+     - Core resets (during a sweep)
+     - Gate edges passed
+   * - mixed, seed 1
+     - zeros, fixed
+     - 1,923,757, 719,693
+     - 719,243
+     - 55,630
+     - 222 (0)
+     - 21.9%
+   * - mixed, seed 2
+     - random, random
+     - 1,807,197, 670,230
+     - 669,033
+     - 67,490
+     - 806 (189)
+     - 23.8%
+   * - workload, seed 3
+     - zeros, fixed
+     - 1,945,016, 1,945,016
+     - 1,941,863
+     - 100,022
+     - 222 (0)
+     - 52.0%
+   * - workload, seed 4
+     - random, random
+     - 1,818,410, 1,818,410
+     - 1,809,004
+     - 164,325
+     - 821 (175)
+     - 45.9%
+   * - burst, seed 5
+     - zeros, fixed
+     - 975,177, 975,177
+     - 973,419
+     - 56,814
+     - 222 (0)
+     - 26.7%
+   * - burst, seed 6
+     - random, random
+     - 915,233, 915,233
+     - 910,723
+     - 71,502
+     - 799 (193)
+     - 27.2%
+   * - stall, seed 7
+     - zeros, fixed
+     - 1,440,401, 1,440,401
+     - 1,437,040
+     - 76,622
+     - 222 (0)
+     - 40.9%
+   * - stall, seed 8
+     - random, random
+     - 1,080,781, 1,080,781
+     - 1,071,017
+     - 108,338
+     - 809 (184)
+     - 30.7%
+
+Accepted events that were not issued were in flight at a core reset, which loses them. The workload
+runs issued close to one operation a cycle into the engine, one every two cycles in each pipeline,
+and the burst runs one every two cycles into one pipeline. In the stall runs an update waited with
+``up_ready`` low in about 1,300,000 cycles each (180 and 186 stalls of 800 cycles). From a random
+start ``up_data`` was compared from cycle 1,069 (seed 2) and 265 (seeds 4, 6 and 8). Every run also
+had 355 to 402 ring resets and about 1,040,000 ring bytes.
+
+Each bad input is a copy of the current RTL with one gate enable held low for part of its cases.
+Each was run for 20,000 cycles (mixed traffic, seed 1, zero start), once with the assertions off,
+where the compare must fail, and once with them on, where the named wrapper assertion must fire.
+The target fails otherwise. All four did:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Assertions off
+     - Assertions on
+   * - level 3 left node macro without its write term (``.clock_enable(read_early)``)
+     - first difference at cycle 787, 3,019 cycles differ
+     - ``u_bid.u_level3.u_nodes_left.access_clocked`` at 41 ns, a sweep write
+   * - level 4 node macro with ``read_early`` tied to ``1'b0``
+     - first difference at cycle 787, 2,995 cycles differ
+     - ``u_bid.u_level4.u_nodes.access_clocked`` at 287 ns
+   * - level 4 and 5 tables' read clock off while an operation stands at the level
+       (``table_read && !op_in.valid``)
+     - first difference at cycle 435, 7,383 cycles differ
+     - ``u_ask.u_level4.u_table.read_clocked`` at 269 ns
+   * - level 4 and 5 tables' write clock on for the sweep alone
+       (``.write_clock_enable(sweep_active)``)
+     - first difference at cycle 350, 9,234 cycles differ
+     - ``u_bid.u_level4.u_table.write_clocked`` at 304 ns
+
+The assertion line of the first, from the run's log::
+
+   [41000] %Error: sram_sp.sv:33: Assertion failed in engine_compare_tb.u_current.u_bid.u_level3.u_nodes_left.access_clocked: 'assert' failed.
+
+The simulator stops at the first failed assertion, so each of these runs shows one firing. We also
+ran ``make loop-check`` on the same working tree, with the bench's new plusargs absent. It passed,
+with the figures of its record (seed 1: 982,454 events, 30,505 updates taken) and its bad input
+failing at cycle 10,052 as before.
+
+What this does not cover:
+
+- ``test_mode`` and ``scan_en`` are held low, so the gates' test enable, shift and capture are not
+  exercised here.
+- The macros and the gating cell are behavioural models. The compare shows that every access falls
+  in a cycle whose gate is on, not that the gate meets its setup at its clock pin, which is a matter
+  for the layout's timing.
+- No formal equivalence between the two RTL versions was run.
+
 Open points
 -----------
 

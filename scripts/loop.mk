@@ -5,7 +5,7 @@ LOOP_LAYOUT_TOOL ?= openroad
 LOOP_THREADS := 4
 LOOP_LAYOUT = $(LOOP_LAYOUT_TOOL) -no_init -no_splash -threads $(LOOP_THREADS) -exit
 
-.PHONY: loop-paths loop-check dr2-gatesim dr2-gatesim-bad dr7-timing
+.PHONY: loop-paths loop-check gate-compare dr2-gatesim dr2-gatesim-bad dr7-timing
 
 # LOOP PATHS
 # Worst setup paths of the node memories' loop at SS, on a sign-off run's layout and extraction.
@@ -63,16 +63,27 @@ LOOP_ZERO_SEEDS ?= 1 2 3
 LOOP_RANDOM_SEEDS ?= 4 5
 LOOP_CHECK := $(LOOP)/check
 LOOP_PYTHON_FILES = $(PYTHON) -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))'
-LOOP_BENCH_FILES := tests/loop/icg_cell.sv $(wildcard rtl/macros/*.sv) tests/loop/engine_compare_tb.sv
+LOOP_BENCH_FILES := tests/loop/icg_cell.sv $(wildcard rtl/macros/*.sv) tests/loop/memory_activity.sv tests/loop/engine_compare_tb.sv
 
-# $(call loop_bench,current rtl folder,object folder,log)
+# $(call loop_earlier,commit,folder) copies that commit's engine files with every module and package renamed.
+define loop_earlier
+	files=$$(git show $(1):designs/engine.json | $(LOOP_PYTHON_FILES)); \
+	modules=$$(for file in $$files; do git show $(1):$$file; done \
+	  | sed -n -E 's/^\s*(module|package)\s+([A-Za-z0-9_]+).*/\2/p' | paste -sd'|'); \
+	for file in $$files; do \
+	  git show $(1):$$file | sed -E "s/\b($$modules)\b/\1_old/g" > $(2)/$$(basename $$file); \
+	done
+endef
+
+# The earlier folder and commit default to loop-check's.
+# $(call loop_bench,current rtl folder,object folder,log[,earlier folder,earlier commit])
 define loop_bench
 	rm -rf $(2)
 	verilator --binary --timing --assert -j $(LOOP_THREADS) --build-jobs $(LOOP_THREADS) -O2 \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --x-assign unique --x-initial unique \
 	  --top-module engine_compare_tb -Mdir $(2) -o compare \
 	  $(addprefix $(1)/,$(notdir $(shell $(LOOP_PYTHON_FILES) < designs/engine.json))) \
-	  $(addprefix $(LOOP_CHECK)/earlier/,$(notdir $(shell git show $(LOOP_EARLIER):designs/engine.json | $(LOOP_PYTHON_FILES)))) \
+	  $(addprefix $(or $(4),$(LOOP_CHECK)/earlier)/,$(notdir $(shell git show $(or $(5),$(LOOP_EARLIER)):designs/engine.json | $(LOOP_PYTHON_FILES)))) \
 	  $(LOOP_BENCH_FILES) > $(3) 2>&1 \
 	  || { grep -m 10 "%Error" $(3); exit 1; }
 endef
@@ -85,12 +96,7 @@ endef
 loop-check:
 	rm -rf $(LOOP_CHECK)/earlier $(LOOP_CHECK)/bad
 	mkdir -p $(LOOP_CHECK)/earlier $(LOOP_CHECK)/bad/rtl
-	files=$$(git show $(LOOP_EARLIER):designs/engine.json | $(LOOP_PYTHON_FILES)); \
-	modules=$$(for file in $$files; do git show $(LOOP_EARLIER):$$file; done \
-	  | sed -n -E 's/^\s*(module|package)\s+([A-Za-z0-9_]+).*/\2/p' | paste -sd'|'); \
-	for file in $$files; do \
-	  git show $(LOOP_EARLIER):$$file | sed -E "s/\b($$modules)\b/\1_old/g" > $(LOOP_CHECK)/earlier/$$(basename $$file); \
-	done
+	$(call loop_earlier,$(LOOP_EARLIER),$(LOOP_CHECK)/earlier)
 	$(call loop_bench,rtl,$(LOOP_CHECK)/obj,$(LOOP_CHECK)/build.log)
 	failed=0; \
 	for seed in $(LOOP_ZERO_SEEDS); do \
@@ -113,6 +119,79 @@ loop-check:
 	grep -q "COMPARE FAIL" $(LOOP_CHECK)/bad/seed1.log
 	grep -m 3 "^ERROR\|COMPARE FAIL" $(LOOP_CHECK)/bad/seed1.log
 	echo "loop-check: the inverted compare failed, as it must"
+
+# MEMORY CLOCK GATES, RELEASE 1.2
+# The engine of release 1.1 (GATE_EARLIER), which has no memory clock gates, is built from the history
+# beside the current RTL as loop-check builds its earlier engine, and every output is compared in every
+# cycle. A run is style/seed/start/resets: the mixed traffic of loop-check, or steered workload, burst
+# or stall traffic; zero or random start states; core resets every 9,000 cycles or at random. Up to
+# LOOP_THREADS runs go at once. Each bad input is a copy of the current RTL with one memory clock enable
+# held low for part of its cases. Its run with the RTL's assertions off must fail the compare, and its
+# run with them on must stop at the named wrapper assertion. Precompiled headers (150 MB a build) and
+# the bad inputs' objects are removed once used, to keep the build folder small.
+GATE := $(LOOP)/gate
+GATE_EARLIER ?= 49e666a
+GATE_CYCLES ?= 2000000
+GATE_BAD_CYCLES ?= 20000
+GATE_RUNS ?= mixed/1/zeros/fixed mixed/2/random/random workload/3/zeros/fixed workload/4/random/random \
+  burst/5/zeros/fixed burst/6/random/random stall/7/zeros/fixed stall/8/random/random
+
+# $(call gate_bad,name,file,sed edit,assertion) builds and runs one bad input, then removes its objects.
+define gate_bad
+	rm -rf $(GATE)/bad/$(1)
+	mkdir -p $(GATE)/bad/$(1)/rtl
+	cp rtl/*.sv $(GATE)/bad/$(1)/rtl/
+	sed -i $(3) $(GATE)/bad/$(1)/rtl/$(2)
+	! cmp -s rtl/$(2) $(GATE)/bad/$(1)/rtl/$(2)
+	$(call loop_bench,$(GATE)/bad/$(1)/rtl,$(GATE)/bad/$(1)/obj,$(GATE)/bad/$(1)/build.log,$(GATE)/earlier,$(GATE_EARLIER))
+	! $(call loop_run,$(GATE)/bad/$(1)/obj,1,0 +assertions_off,$(GATE_BAD_CYCLES),$(GATE)/bad/$(1)/compare.log)
+	! $(call loop_run,$(GATE)/bad/$(1)/obj,1,0,$(GATE_BAD_CYCLES),$(GATE)/bad/$(1)/assertion.log)
+	rm -rf $(GATE)/bad/$(1)/obj
+	{ echo "bad input $(1), rtl/$(2):"; { diff rtl/$(2) $(GATE)/bad/$(1)/rtl/$(2) || true; } | grep "^[<>]" | sed 's/^/  /'; } | tee -a $(GATE)/summary.log
+	grep -q "^NOTE the RTL's assertions were off" $(GATE)/bad/$(1)/compare.log
+	! grep -q "Assertion failed in engine_compare_tb\.u_" $(GATE)/bad/$(1)/compare.log
+	grep -m 1 "^ERROR" $(GATE)/bad/$(1)/compare.log | sed 's/^/  /' | tee -a $(GATE)/summary.log
+	grep "COMPARE FAIL" $(GATE)/bad/$(1)/compare.log | sed 's/^.*\(COMPARE FAIL.*\)/  assertions off: \1/' | tee -a $(GATE)/summary.log
+	[ $$(grep -c "Assertion failed in engine_compare_tb\.u_" $(GATE)/bad/$(1)/assertion.log) = 1 ]
+	grep -E "Assertion failed in engine_compare_tb\.u_current\.u_(bid|ask)\.$(4): " $(GATE)/bad/$(1)/assertion.log \
+	  | sed 's/^/  assertions on: /' | tee -a $(GATE)/summary.log
+endef
+
+gate-compare:
+	rm -rf $(GATE)
+	mkdir -p $(GATE)/earlier
+	date +%s > $(GATE)/start
+	$(call loop_earlier,$(GATE_EARLIER),$(GATE)/earlier)
+	$(call loop_bench,rtl,$(GATE)/obj,$(GATE)/build.log,$(GATE)/earlier,$(GATE_EARLIER))
+	rm -f $(GATE)/obj/*.gch
+	for run in $(GATE_RUNS); do \
+	  IFS=/ read -r style seed start resets <<< "$$run"; \
+	  case $$start in zeros) state=0;; random) state="2 +random_start";; *) echo "FAIL unknown start $$start"; exit 1;; esac; \
+	  while [ $$(jobs -rp | wc -l) -ge $(LOOP_THREADS) ]; do wait -n || true; done; \
+	  $(call loop_run,$(GATE)/obj,$$seed,$$state +traffic=$$style +resets=$$resets,$(GATE_CYCLES),$(GATE)/$$style-$$seed.log) & \
+	done; \
+	wait
+	failed=0; \
+	echo "gate-compare: current RTL against $(GATE_EARLIER), $(GATE_CYCLES) cycles a run" | tee $(GATE)/summary.log; \
+	for run in $(GATE_RUNS); do \
+	  IFS=/ read -r style seed start resets <<< "$$run"; \
+	  log=$(GATE)/$$style-$$seed.log; \
+	  if grep -q "^COMPARE PASS" $$log && ! grep -q "%Error\|Assertion failed" $$log; then \
+	    echo "$$style-$$seed ($$start start, $$resets resets): COMPARE PASS, no assertion fired"; \
+	  else \
+	    echo "$$style-$$seed ($$start start, $$resets resets): FAIL"; grep -m 5 "^ERROR\|%Error\|Assertion failed" $$log || tail -3 $$log; failed=1; \
+	  fi; \
+	  grep -h "^NOTE seed\|^NOTE random start\|^NOTE .* traffic in\|^NOTE operations\|^NOTE memories" $$log | sed 's/^/  /'; \
+	  grep -h "walltime" $$log | sed 's/^- /  /'; \
+	done | tee -a $(GATE)/summary.log; \
+	grep -q ": FAIL" $(GATE)/summary.log && failed=1; \
+	exit $$failed
+	$(call gate_bad,left_write,split_macro_level.sv,'s/\.clock_enable(read_early || node_write_left)/.clock_enable(read_early)/',u_level3\.u_nodes_left\.access_clocked)
+	$(call gate_bad,level4_read,heap_pipeline.sv,"s/\.read_early(level2_op\.valid && level2_op\.active)/.read_early(1'b0)/",u_level4\.u_nodes\.access_clocked)
+	$(call gate_bad,table_read,macro_level.sv,'s/\.read_clock_enable(table_read)/.read_clock_enable(table_read \&\& !op_in.valid)/',u_level[45]\.u_table\.read_clocked)
+	$(call gate_bad,table_write,macro_level.sv,'s/\.write_clock_enable(table_write_enable)/.write_clock_enable(sweep_active)/',u_level[45]\.u_table\.write_clocked)
+	echo "gate-compare: every bad input failed the compare and stopped at its wrapper assertion, as it must" | tee -a $(GATE)/summary.log
+	echo "gate-compare: $$(( $$(date +%s) - $$(cat $(GATE)/start) )) s" | tee -a $(GATE)/summary.log
 
 # DR-2: CORE RESET IN MID-TRAFFIC ON THE GATE NETLISTS
 # The top's and the engine's final netlists with the bench, running DR-2's case file alone from

@@ -17,6 +17,16 @@ module engine_compare_tb;
   longint cycle = 0;
   int errors = 0;
 
+  // RUN STYLE
+  // Without these plusargs the run is the mixed one below. +traffic=workload, burst or stall gives every
+  // epoch steered traffic of that style, +resets=random places core resets at random, and
+  // +assertions_off leaves the RTL's assertions off, so that the compare alone judges a bad input.
+  typedef enum int {MIXED, WORKLOAD, BURST, STALL} style_t;
+  style_t style = MIXED;
+  string style_name = "mixed";
+  logic random_resets = 1'b0;
+  logic assertions_off = 1'b0;
+
   always #0.4265 clk = !clk;
 
   initial begin
@@ -83,8 +93,9 @@ module engine_compare_tb;
 
   // STIMULUS SETTINGS
   // Each epoch draws a kind of traffic: random, a book filled to full and drained, one slot added and
-  // deleted at short gaps, or every price equal.
-  typedef enum int {RANDOM, FILL_DRAIN, CHURN, TIES} traffic_t;
+  // deleted at short gaps, or every price equal. The styles replace it with steered traffic, which
+  // keeps the books near a target depth so that nearly every event is accepted.
+  typedef enum int {RANDOM, FILL_DRAIN, CHURN, TIES, STEERED} traffic_t;
 
   traffic_t traffic;
   int instruments;
@@ -100,11 +111,13 @@ module engine_compare_tb;
   int churn_slot;
   logic churn_add;
   logic [5:0] drain_order [63];
-  int epochs [4];
+  int epochs [5];
+  int target_depth;
+  int run_instrument [2];
+  int run_left [2];
 
   task automatic new_epoch();
     traffic = traffic_t'(random_below(4));
-    epochs[traffic]++;
     instruments = random_below(16) + 1;
     slots = chance(25) ? random_below(7) + 2 : random_below(56) + 8;
     prices = chance(50) ? random_below(6) + 1 : 32768;
@@ -128,10 +141,106 @@ module engine_compare_tb;
       drain_order[slot] = drain_order[other];
       drain_order[other] = held;
     end
+    if (style != MIXED) begin
+      steered_epoch();
+    end
+    epochs[traffic]++;
   endtask
 
-  function automatic engine_event_t random_event();
+  // Workload: every book of both sides, both lanes offering in every cycle. Burst: one pipeline alone,
+  // each lane in runs of one to six events on one instrument, lane 0 on instruments 0 to 7 and lane 1
+  // on 8 to 15. Stall: workload traffic against long update stalls (see STALLS).
+  task automatic steered_epoch();
+    traffic = STEERED;
+    target_depth = random_below(49) + 8;
+    instruments = 16;
+    push_percent = 100;
+    ready_percent = 100;
+    for (int lane = 0; lane < 2; lane++) begin
+      run_left[lane] = 0;
+    end
+  endtask
+
+  // BOOKS
+  // The bench's own record of which slots each book holds, to steer adds and deletes and count the
+  // accepted ones. A core reset empties every book.
+  logic [62:0] book_present [2][16];
+  int book_levels [2][16];
+  longint accepted = 0;
+
+  task automatic clear_books();
+    for (int side = 0; side < 2; side++) begin
+      for (int instrument = 0; instrument < 16; instrument++) begin
+        book_present[side][instrument] = '0;
+        book_levels[side][instrument] = 0;
+      end
+    end
+  endtask
+
+  function automatic void book_apply(engine_event_t word);
+    int side;
+    int instrument;
+    side = int'(word.side);
+    instrument = int'(word.instrument);
+    if (word.op == OP_ADD && book_levels[side][instrument] < 63 && !book_present[side][instrument][word.slot]) begin
+      book_present[side][instrument][word.slot] = 1'b1;
+      book_levels[side][instrument]++;
+      accepted++;
+    end else if (word.op == OP_DELETE && book_present[side][instrument][word.slot]) begin
+      book_present[side][instrument][word.slot] = 1'b0;
+      book_levels[side][instrument]--;
+      accepted++;
+    end
+  endfunction
+
+  function automatic engine_event_t steered_event(side_t side, int instrument);
     engine_event_t word;
+    int levels;
+    logic delete;
+    int slot;
+    levels = book_levels[side][instrument];
+    if (levels == 0) begin
+      delete = 1'b0;
+    end else if (levels == 63) begin
+      delete = 1'b1;
+    end else if (levels < target_depth - 8) begin
+      delete = chance(20);
+    end else if (levels > target_depth + 8) begin
+      delete = chance(80);
+    end else begin
+      delete = chance(50);
+    end
+    slot = random_below(63);
+    for (int step = 0; step < 63; step++) begin
+      if (book_present[side][instrument][slot] == delete) break;
+      slot = (slot + 1) % 63;
+    end
+    word = '0;
+    word.valid = 1'b1;
+    word.op = delete ? OP_DELETE : OP_ADD;
+    word.side = side;
+    word.instrument = LOCAL_BITS'(instrument);
+    word.slot = 6'(slot);
+    word.price = 15'(random_below(prices));
+    word.implied = 1'(random_below(2));
+    return word;
+  endfunction
+
+  function automatic engine_event_t random_event(int lane);
+    engine_event_t word;
+    if (traffic == STEERED) begin
+      if (style != BURST) begin
+        side_t side;
+        side = side_t'(random_below(2));
+        return steered_event(side, random_below(instruments));
+      end
+      if (run_left[lane] == 0) begin
+        run_instrument[lane] = lane * 8 + random_below(8);
+        run_left[lane] = random_below(6) + 1;
+      end
+      run_left[lane]--;
+      return steered_event(book_side, run_instrument[lane]);
+    end
     word = '0;
     word.valid = 1'b1;
     word.implied = 1'(random_below(2));
@@ -233,9 +342,15 @@ module engine_compare_tb;
   // A core reset in mid-traffic now and then, and a ring reset alone
   longint core_resets = 0;
   longint ring_resets = 0;
+  longint resets_in_sweep = 0;
+  longint next_reset = 0;
 
   task automatic core_reset(int length);
+    if (!current.init_done) begin
+      resets_in_sweep++;
+    end
     rst_n = 1'b0;
+    clear_books();
     for (int side = 0; side < 2; side++) begin
       credits[side] = CREDITS;
     end
@@ -263,17 +378,59 @@ module engine_compare_tb;
     end
   end
 
+  // In +resets=random runs a quarter of the resets fall within 300 cycles of the last one, most of
+  // them during its memory sweep, and the rest up to 6,300 cycles apart.
+  function automatic longint reset_gap();
+    return chance(25) ? random_below(300) + 1 : random_below(6000) + 300;
+  endfunction
+
+  // STALLS
+  // In stall runs up_ready falls for 20 to 319 cycles now and then, and for 800 cycles once an epoch,
+  // long enough to fill the update FIFOs, hold the entries and use up the credits.
+  int stall_left = 0;
+  longint long_stalls = 0;
+
+  function automatic logic stall_ready();
+    if (stall_left > 0) begin
+      stall_left--;
+      return 1'b0;
+    end
+    if (cycle % 2500 == 1000) begin
+      stall_left = 799;
+      long_stalls++;
+      return 1'b0;
+    end
+    if (random_below(1000) < 20) begin
+      stall_left = 20 + random_below(300);
+    end
+    return !chance(5);
+  endfunction
+
   // DRIVE
   longint events = 0;
+  longint starved = 0;
 
   initial begin
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cycles=%d", cycles));
     random_start = $test$plusargs("random_start");
+    if ($value$plusargs("traffic=%s", style_name)) begin
+      case (style_name)
+        "mixed": style = MIXED;
+        "workload": style = WORKLOAD;
+        "burst": style = BURST;
+        "stall": style = STALL;
+        default: $fatal(1, "unknown traffic style %s", style_name);
+      endcase
+    end
+    random_resets = $test$plusargs("resets=random");
+    assertions_off = $test$plusargs("assertions_off");
     random_state = 64'h2545_F491_4F6C_DD1D ^ (64'(seed) << 21) ^ 64'(seed);
     repeat (4) void'(random_next());
-    for (int kind = 0; kind < 4; kind++) epochs[kind] = 0;
+    for (int kind = 0; kind < 5; kind++) epochs[kind] = 0;
+    clear_books();
     new_epoch();
+    if (random_resets) next_reset = reset_gap();
     in_event[0] = '0;
     in_event[1] = '0;
     up_ready = 1'b1;
@@ -290,7 +447,7 @@ module engine_compare_tb;
     repeat (4) @(posedge ring_clk);
     #0.1 rst_n = 1'b1;
     ring_rst_n = 1'b1;
-    $asserton;
+    if (!assertions_off) $asserton;
     started = 1'b1;
     fork
       begin
@@ -305,12 +462,17 @@ module engine_compare_tb;
       in_event[0] = '0;
       in_event[1] = '0;
       scan_in = ENGINE_CHAINS'(random_next());
-      up_ready = chance(ready_percent);
+      if (style == STALL) begin
+        up_ready = stall_ready();
+      end else begin
+        up_ready = chance(ready_percent);
+      end
       if (cycle % 2500 == 0) begin
         new_epoch();
       end
-      if (cycle % 9000 == 4500) begin
+      if (random_resets ? (cycle == next_reset) : (cycle % 9000 == 4500)) begin
         core_reset(random_below(8) + 4);
+        if (random_resets) next_reset = cycle + reset_gap();
         continue;
       end
       if (!current.init_done) begin
@@ -319,11 +481,14 @@ module engine_compare_tb;
       for (int lane = 0; lane < 2; lane++) begin
         if (chance(push_percent)) begin
           engine_event_t word;
-          word = random_event();
+          word = random_event(lane);
           if (credits[word.side] > 0) begin
             credits[word.side]--;
             in_event[lane] = word;
             events++;
+            book_apply(word);
+          end else begin
+            starved++;
           end
         end
       end
@@ -333,6 +498,8 @@ module engine_compare_tb;
   // COMPARE
   longint updates = 0;
   longint ring_bytes = 0;
+  longint update_stalls = 0;
+  longint issued = 0;
 
   // From a random start the update data register, which is never reset, holds a different value in
   // each copy until the first update loads it. Runs from random states compare it from then on.
@@ -365,7 +532,9 @@ module engine_compare_tb;
         end
       end
       if (current.up_valid && up_ready) updates++;
+      if (current.up_valid && !up_ready) update_stalls++;
       if (current.ring_out_valid) ring_bytes++;
+      issued += longint'(u_current.u_bid.issue_op.valid) + longint'(u_current.u_ask.issue_op.valid);
     end
   end
 
@@ -376,6 +545,15 @@ module engine_compare_tb;
     if (random_start) $display("NOTE random start state, update data compared from cycle %0d", first_load);
     $display("NOTE epochs: %0d random, %0d fill and drain, %0d churn, %0d ties", epochs[RANDOM], epochs[FILL_DRAIN],
              epochs[CHURN], epochs[TIES]);
+    $display("NOTE %s traffic in %0d steered epochs, %0s core resets (%0d during a sweep), %0d long stalls",
+             style_name, epochs[STEERED], random_resets ? "random" : "fixed", resets_in_sweep, long_stalls);
+    $display("NOTE operations: %0d events accepted, %0d issued into the heaps, %0d held back for want of a credit, %0d cycles of update stall",
+             accepted, issued, starved, update_stalls);
+    $display("NOTE memories: %0d node reads, %0d node writes, %0d table reads, %0d table writes, %0d gates passing %0d of %0d edges",
+             memory_activity_pkg::node_reads, memory_activity_pkg::node_writes, memory_activity_pkg::table_reads,
+             memory_activity_pkg::table_writes, memory_activity_pkg::gates, memory_activity_pkg::gate_passes,
+             memory_activity_pkg::gate_edges);
+    if (assertions_off) $display("NOTE the RTL's assertions were off");
     if (updates == 0 || ring_bytes == 0) begin
       errors++;
       $display("ERROR the run produced no updates or no ring traffic, so it compared nothing");
