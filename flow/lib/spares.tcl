@@ -8,7 +8,12 @@ proc place_spare_island {name x y cells tie_master} {
   $tie setLocation [um $x] [um $y]
   $tie setPlacementStatus PLACED
   set index 0
-  set rows [expr {([tcl::mathop::+ {*}[dict values $cells]] + 7) / 8}]
+  # The list may name a master twice, so it is summed as pairs, not as a dictionary.
+  set total 0
+  foreach {master count} $cells {
+    incr total $count
+  }
+  set rows [expr {($total + 7) / 8}]
   foreach {master count} $cells {
     for {set copy 0} {$copy < $count} {incr copy} {
       set inst [odb::dbInst_create $block [$db findMaster $master] "spare_${name}_$index"]
