@@ -90,3 +90,9 @@ engine-rel11,49e666a,engine,release,27.6,,9.0,,0,13062.8,55504,74.9,release-1.1.
 engine-eco-rel11,49e666a,engine_eco,release,27.0,,8.7,,0,13062.8,55504,74.9,release-1.1.rst
 sorter-rel11,49e666a,sorter,release,39.5,,9.8,,0,109485.9,16377,84.9,release-1.1.rst
 sorter-eco-rel11,49e666a,sorter_eco,release,39.5,,9.8,,0,109485.9,16377,84.9,release-1.1.rst
+engine-12a,4df4686+,engine,clock tree,-134.5,-71349.9,9.9,,,12926.3,54872,74.1,memory-clock-gating.rst
+engine-12b,4df4686+,engine,detailed route,-11.5,-58.7,9.9,0,,13089.4,55699,75.1,memory-clock-gating.rst
+engine-12c,4df4686+,engine,global route,-17.9,-59.2,10.2,0,,13076.8,55720,75.0,memory-clock-gating.rst
+engine-12d,4df4686+,engine,final,19.1,0.0,9.6,0,,13083.3,55551,75.0,memory-clock-gating.rst
+engine-12e,4df4686+,engine,global route,-3.6,-7.0,10.6,0,,13096.2,55643,75.1,memory-clock-gating.rst
+engine-12f,4df4686+,engine,global route,4.2,0.0,10.2,0,,13105.6,55799,75.2,memory-clock-gating.rst

@@ -13,17 +13,25 @@ set_dont_use {DFFHQx4* DFFLQx4*}
 
 # MEMORY CLOCKS
 # The tree builder would give the memories a macro tree of their own, clocked apart from the
-# registers that read them, so their clock pins sit out the build and join the register tree after it.
-set detached [detach_macro_clocks $macro_clock_pins]
+# registers that read them, so their clock gates sit out the build and join the register tree after it.
+set detached [detach_gate_clocks [memory_clock_gates $macro_clock_pins]]
 
 # CLOCK TREE
 # Clock wires are estimated on M5, where the trunks run.
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew
-attach_macro_clocks $detached clk $macro_clock_buffer
+attach_gate_clocks $detached clk
 global_connect
 set_propagated_clock [all_clocks]
+
+# USEFUL SKEW
+# The entry's lookup tracking ends at its issued register after some 22 gates, and missed by 12 ps
+# after routing (run engine-12b), while the paths that start there keep over 500 ps. The margin
+# repair below can take back some of what the first repair gave them (-4 ps at global route in
+# engine-12e, with one buffer), so those registers are clocked two buffers later. Hold repair covers
+# the short paths into them.
+delay_register_clocks $late_registers $late_clock_buffer 2
 
 # Port budgets follow the built tree, so the constraints are read again.
 set ::clock_tree_built 1
@@ -37,6 +45,10 @@ eco::set_width 64
 expr {srand(20260101)}
 set netlist [eco::netlist_from_block]
 set margin_pins [compare_pins $netlist [compare_operands $netlist] $compare_margin_levels]
+# The paths outside the compares are repaired first, without the margins: where the margins can't
+# all be met, that repair stops before it reaches them (the entry's lookup, -18 ps at global route
+# in run engine-12c). A pass without margins after it gave the compares' slack away (engine-12d).
+repair_timing -setup -setup_margin $setup_margin {*}$repair_options
 set_compare_margin $margin_pins $compare_margin
 set_loop_margin 1
 repair_timing -setup -setup_margin $setup_margin {*}$repair_options

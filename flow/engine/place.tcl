@@ -1,5 +1,6 @@
 source flow/lib/common.tcl
 source flow/lib/macros.tcl
+source flow/lib/clock.tcl
 source flow/lib/scan.tcl
 source flow/lib/spares.tcl
 source flow/lib/eco_netlist.tcl
@@ -13,6 +14,9 @@ set_dont_use {DFFHQx4* DFFLQx4*}
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $placement_density
+
+# MEMORY CLOCK GATES
+place_memory_clock_gates [memory_clock_gates $macro_clock_pins] $macro_halo $memory_gate_master
 
 # SCAN CHAINS
 stitch_scan_chains $core_chains $ring_chain BUFx2_ASAP7_75t_R AND2x2_ASAP7_75t_R

@@ -100,13 +100,19 @@ set abstract_source 6_final
 
 # CLOCK TREE
 # Clock wires are estimated on M5, which the tree's trunks use; the tree is built of strong buffers.
-# The memories' clock pins join the register tree after the build.
+# The memories' clock gates join the register tree after the build.
 set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_buffers {BUFx12f_ASAP7_75t_R}
 set clock_max_skew 30
 set macro_clock_pins {clk rclk wclk}
-set macro_clock_buffer BUFx6f_ASAP7_75t_R
+# A memory's clock pin loads its gate with 25 fF: the RTL's ICGx1 then took 190 ps at SS. ICGx5 in
+# SLVT takes 45 ps, as long as a leaf buffer, so the memories are clocked with the registers that the
+# loop ends at. The gates are kept from repair.
+set memory_gate_master ICGx5_ASAP7_75t_SL
+# Registers clocked late, for useful skew
+set late_registers {^u_(bid|ask)\.u_entry\.issued\\\[}
+set late_clock_buffer BUFx2_ASAP7_75t_R
 
 # REPAIR
 # Setup keeps 10 ps in hand for extraction; hold keeps 10 ps for the flat timing of the top.

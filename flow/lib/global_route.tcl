@@ -29,7 +29,12 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_global.design.rpt
 
 estimate_parasitics -global_routing
+if {![info exists repair_options]} {
+  set repair_options {}
+}
+# Paths outside the compares first, without the margins (flow/engine/clock.tcl says why)
 if {[info exists compare_margin]} {
+  repair_timing -setup -setup_margin $setup_margin {*}$repair_options
   eco::set_width 64
   expr {srand(20260101)}
   set netlist [eco::netlist_from_block]
@@ -38,9 +43,6 @@ if {[info exists compare_margin]} {
 }
 if {[info exists loop_memories]} {
   set_loop_margin 1
-}
-if {![info exists repair_options]} {
-  set repair_options {}
 }
 repair_timing -setup -setup_margin $setup_margin {*}$repair_options
 if {[info exists compare_margin]} {

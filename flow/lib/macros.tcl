@@ -73,3 +73,30 @@ proc block_pin_strip {inst layer_name depth} {
   set x_max [expr {min([$box xMax], $x_max + $reach)}]
   odb::dbObstruction_create $block $layer $x_min $y_min $x_max $y_max
 }
+
+# Each memory clock gate stands beside its memory's clock pin, just outside the halo on the pins' side,
+# as the given master; the legalizer then takes it to the nearest free site.
+proc place_memory_clock_gates {gates halo master} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach entry $gates {
+    lassign $entry gate iterm
+    $gate swapMaster [[ord::get_db] findMaster $master]
+    $gate setDoNotTouch 1
+    set pin [$iterm getBBox]
+    set macro [[$iterm getInst] getBBox]
+    set gate_width [[$gate getMaster] getWidth]
+    set gate_height [[$gate getMaster] getHeight]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    if {$pin_x < ([$macro xMin] + [$macro xMax]) / 2} {
+      set x [expr {[$macro xMin] - [um $halo] - $gate_width}]
+    } else {
+      set x [expr {[$macro xMax] + [um $halo]}]
+    }
+    set y [expr {$pin_y - $gate_height / 2}]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    puts [format "clock gate %s beside %s/%s at (%.2f, %.2f)" [$gate getName] [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+}
