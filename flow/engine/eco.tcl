@@ -38,6 +38,8 @@ set pattern_count 2048
 set new_cell_flavour SL
 # Copied selections are built of the fastest flavour, as they lead the new flags onto the loop.
 set copy_flavour SL
+# A price bit's complement may arrive this many ps after the bit, an inverter's delay, to be used
+set complement_lag 20
 
 # NEW TIE TERMS
 # Each lowest price bit that a comparator reads, in the polarity that it reads, passes one gate. On
@@ -107,7 +109,13 @@ proc patch_compare {patch_name operands comparator first second kinds flavour} {
       set others [lmap entry [dict get $operands $group 0] {
         expr {$tie_signal([lindex $entry 0]) == $complement ? $entry : ""}
       }]
-      set other [nearest [lsearch -all -inline -not $others ""] [expr {!$polarity}] $place]
+      # The complement that arrives first, as for the flags. One that arrives later than the bit by
+      # more than an inverter (a branch of the repair's buffer tree: bid level 3, run engine-eco-12f)
+      # is no better than a new inverter.
+      set other [earliest [lsearch -all -inline -not $others ""] [expr {!$polarity}]]
+      if {$other ne "" && [arrival $other] > [arrival $net] + $::complement_lag} {
+        set other ""
+      }
       set output [eco::patch_net patch]
 
       if {$side eq "a"} {
@@ -157,8 +165,11 @@ proc patch_compare {patch_name operands comparator first second kinds flavour} {
   return $place
 }
 
-# The lowest price bit of a comparator's second operand in one polarity: a net that the comparator
-# reads, its complement, or a new inverter
+# The lowest price bit of a comparator's second operand in one polarity: the net that the comparator
+# reads, else the complement that arrives first, else a new inverter. A complement that trails the
+# bit by more than an inverter (a branch of the repair's buffer tree) is no better than a new one. A
+# net of the right polarity that arrives earlier than the comparator's own is not taken: the extra
+# load slowed that net more than it gained (bid level 4, runs engine-eco-12g and engine-eco-12i).
 proc lowest_bit {comparator polarity place} {
   upvar patch patch
   upvar flavour flavour
@@ -170,10 +181,18 @@ proc lowest_bit {comparator polarity place} {
       return $net
     }
     set complement [expr {~$tie_signal($net) & $eco::mask}]
+    set best ""
     foreach candidate [array names tie_signal] {
       if {$tie_signal($candidate) == $complement} {
-        return $candidate
+        set time [arrival $candidate]
+        if {$best eq "" || $time < $best_time} {
+          set best $candidate
+          set best_time $time
+        }
       }
+    }
+    if {$best ne "" && $best_time <= [arrival $net] + $::complement_lag} {
+      return $best
     }
     set output [eco::patch_net patch]
     eco::patch_cell patch INVx1_ASAP7_75t_$flavour [dict create A $net Y $output] $place
@@ -241,21 +260,6 @@ proc reaches_twin {net} {
   }
   set reaches($net) $result
   return $result
-}
-
-# The net of a polarity nearest to a place, or ""
-proc nearest {entries polarity place} {
-  set best ""
-  foreach entry $entries {
-    lassign $entry net entry_polarity
-    if {$entry_polarity != $polarity} continue
-    set distance [eco::distance [eco::driver_place $net] $place]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  return $best
 }
 
 # An implied flag in a polarity that no net carries yet gets an inverter of its own.
