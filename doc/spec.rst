@@ -440,7 +440,15 @@ must follow test mode before any event is sent; its sweep then empties the memor
 Each gate stands beside its macro's clock pin. The clock tree is built without the gates; each then
 joins the register tree on the net that feeds the leaf driver nearest its macro, in the place of
 the buffer that fed the memory in 1.1, so that the gate's delay stands for that buffer's and the
-macro pin stays balanced with the registers that the loop ends at.
+macro pin stays balanced with the registers that the loop ends at. A macro's clock pin loads its
+gate with 25 fF, which the RTL's ICGx1 drives in 190 ps at SS, so the layout sizes each memory gate
+to ICGx5 in SLVT (about 45 ps, a leaf buffer's delay). After the clock tree the memory pins arrive
+7 to 10 ps after their levels' write-data registers, against 20 ps in release 1.1 (runs engine-12f
+and engine-rel11).
+
+The entry's issued register ends the lookup's tracking path, some 22 gates deep, and the paths that
+start there keep over 500 ps. It is clocked two buffers (about 55 ps at SS) after its leaf, which
+the layout adds after the clock tree.
 
 Floorplan
 ---------

@@ -95,4 +95,11 @@ engine-12b,4df4686+,engine,detailed route,-11.5,-58.7,9.9,0,,13089.4,55699,75.1,
 engine-12c,4df4686+,engine,global route,-17.9,-59.2,10.2,0,,13076.8,55720,75.0,memory-clock-gating.rst
 engine-12d,4df4686+,engine,final,19.1,0.0,9.6,0,,13083.3,55551,75.0,memory-clock-gating.rst
 engine-12e,4df4686+,engine,global route,-3.6,-7.0,10.6,0,,13096.2,55643,75.1,memory-clock-gating.rst
-engine-12f,4df4686+,engine,global route,4.2,0.0,10.2,0,,13105.6,55799,75.2,memory-clock-gating.rst
+engine-12f,7301caf,engine,final,4.6,0.0,9.1,0,,13105.6,55799,75.2,memory-clock-gating.rst
+engine-eco-12f,7301caf,engine_eco,final,-0.2,-0.2,9.1,,0,13105.6,55799,75.2,memory-clock-gating.rst
+engine-eco-12g,7301caf+,engine_eco,final,4.6,0.0,9.1,,0,13105.6,55799,75.2,memory-clock-gating.rst
+engine-eco-12i,7301caf+,engine_eco,final,4.6,0.0,9.1,,0,13105.6,55799,75.2,memory-clock-gating.rst
+engine-so12,7301caf,engine,sign-off,20.9,,8.5,,0,13105.6,55799,75.2,memory-clock-gating.rst
+engine-eco-so12,c69cbf0,engine_eco,sign-off (stopped after timing),20.9,,,,,13105.6,55799,75.2,memory-clock-gating.rst
+engine-12j,c69cbf0+,engine,final,23.6,0.0,9.3,0,,13120.0,55694,75.2,memory-clock-gating.rst
+engine-eco-12j,c69cbf0+,engine_eco,final,24.3,0.0,9.4,,0,13120.0,55694,75.2,memory-clock-gating.rst

@@ -16,7 +16,7 @@ set_dont_use {DFFHQx4* DFFLQx4*}
 global_placement -timing_driven -routability_driven -density $placement_density
 
 # MEMORY CLOCK GATES
-place_memory_clock_gates [memory_clock_gates $macro_clock_pins] $macro_halo $memory_gate_master
+place_memory_clock_gates [memory_clock_gates $macro_clock_pins] $macro_halo $memory_gate_masters
 
 # SCAN CHAINS
 stitch_scan_chains $core_chains $ring_chain BUFx2_ASAP7_75t_R AND2x2_ASAP7_75t_R

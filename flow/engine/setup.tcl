@@ -107,9 +107,11 @@ set clock_buffers {BUFx12f_ASAP7_75t_R}
 set clock_max_skew 30
 set macro_clock_pins {clk rclk wclk}
 # A memory's clock pin loads its gate with 25 fF: the RTL's ICGx1 then took 190 ps at SS. ICGx5 in
-# SLVT takes 45 ps, as long as a leaf buffer, so the memories are clocked with the registers that the
-# loop ends at. The gates are kept from repair.
-set memory_gate_master ICGx5_ASAP7_75t_SL
+# SLVT takes 45 ps, as long as a leaf buffer, so the position tables are clocked with the registers
+# around them. The node memories launch the loop, whose ECO compare paths at levels 4 and 5 fell 2 to
+# 7 ps short of 1.1's (run engine-eco-so12), while the registers' paths into them keep over 100 ps
+# (40 ps at level 3): their gates are ICGx8DC, about 13 ps faster. The gates are kept from repair.
+set memory_gate_masters {clk ICGx8DC_ASAP7_75t_SL rclk ICGx5_ASAP7_75t_SL wclk ICGx5_ASAP7_75t_SL}
 # Registers clocked late, for useful skew
 set late_registers {^u_(bid|ask)\.u_entry\.issued\\\[}
 set late_clock_buffer BUFx2_ASAP7_75t_R

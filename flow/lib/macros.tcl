@@ -75,12 +75,12 @@ proc block_pin_strip {inst layer_name depth} {
 }
 
 # Each memory clock gate stands beside its memory's clock pin, just outside the halo on the pins' side,
-# as the given master; the legalizer then takes it to the nearest free site.
-proc place_memory_clock_gates {gates halo master} {
+# as the master given for that pin; the legalizer then takes it to the nearest free site.
+proc place_memory_clock_gates {gates halo masters} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   foreach entry $gates {
     lassign $entry gate iterm
-    $gate swapMaster [[ord::get_db] findMaster $master]
+    $gate swapMaster [[ord::get_db] findMaster [dict get $masters [[$iterm getMTerm] getName]]]
     $gate setDoNotTouch 1
     set pin [$iterm getBBox]
     set macro [[$iterm getInst] getBBox]
