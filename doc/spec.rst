@@ -441,10 +441,12 @@ Each gate stands beside its macro's clock pin. The clock tree is built without t
 joins the register tree on the net that feeds the leaf driver nearest its macro, in the place of
 the buffer that fed the memory in 1.1, so that the gate's delay stands for that buffer's and the
 macro pin stays balanced with the registers that the loop ends at. A macro's clock pin loads its
-gate with 25 fF, which the RTL's ICGx1 drives in 190 ps at SS, so the layout sizes each memory gate
-to ICGx5 in SLVT (about 45 ps, a leaf buffer's delay). After the clock tree the memory pins arrive
-7 to 10 ps after their levels' write-data registers, against 20 ps in release 1.1 (runs engine-12f
-and engine-rel11).
+gate with 25 fF, which the RTL's ICGx1 drives in 190 ps at SS, so the layout sizes the gates up: the
+tables' gates to ICGx5 in SLVT (about 45 ps, a leaf buffer's delay), and the node memories' gates to
+ICGx8DC in SLVT (about 32 ps), since the node memories launch the loop and the paths from registers
+into them keep over 40 ps. After the clock tree the node memories' pins arrive 6 to 11 ps before
+their levels' write-data registers, where release 1.1's buffered pins arrived 20 ps after them (runs
+engine-12j and engine-rel11).
 
 The entry's issued register ends the lookup's tracking path, some 22 gates deep, and the paths that
 start there keep over 500 ps. It is clocked two buffers (about 55 ps at SS) after its leaf, which

@@ -103,3 +103,8 @@ engine-so12,7301caf,engine,sign-off,20.9,,8.5,,0,13105.6,55799,75.2,memory-clock
 engine-eco-so12,c69cbf0,engine_eco,sign-off (stopped after timing),20.9,,,,,13105.6,55799,75.2,memory-clock-gating.rst
 engine-12j,c69cbf0+,engine,final,23.6,0.0,9.3,0,,13120.0,55694,75.2,memory-clock-gating.rst
 engine-eco-12j,c69cbf0+,engine_eco,final,24.3,0.0,9.4,,0,13120.0,55694,75.2,memory-clock-gating.rst
+engine-eco-12h,c69cbf0,engine_eco,final,4.6,0.0,9.1,,0,13105.6,55799,75.2,memory-clock-gating.rst
+engine-so12j,4bc3a11,engine,sign-off (record),37.1,,8.6,,0,13120.0,55694,75.2,memory-clock-gating.rst
+engine-eco-so12j,4bc3a11,engine_eco,sign-off (record),37.8,,8.6,,0,13120.0,55694,75.2,memory-clock-gating.rst
+sorter-so12j,4bc3a11,sorter,sign-off (record; some groups),32.5,,12.6,,,109504.0,16381,85.0,memory-clock-gating.rst
+sorter-eco-so12j,4bc3a11,sorter_eco,sign-off (record; some groups),32.5,,12.6,,,109504.0,16381,85.0,memory-clock-gating.rst
