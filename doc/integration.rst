@@ -55,8 +55,8 @@ confirmation of the exchange's priority. The chip takes one of them once the rul
      - an outright level ranks ahead of an implied one
      - ``build/handoff/eco/engine``, ``build/handoff/eco/sorter``
 
-From release 1.1 the ECO revision is a metal-only change of the 1.1 base engine: the tie rule is
-wired from the base's spare cells (243 of its 1,550 spares, in the islands that the base placed
+From release 1.1 the ECO revision is a metal-only change of the base engine: in release 1.2 the tie
+rule is wired from the 1.2 base's spare cells (256 of its 1,554 spares, in the islands that the base placed
 beside each level's compares and price-bit selections), with no cell added, removed, resized or
 moved, fill included. Only metal and vias of the nets that the change touches differ from the base,
 so the base layers (cells, fill, taps and the clock tree's cells) of the two engine revisions are
@@ -71,7 +71,10 @@ base's own; the project's ``check-eco-cells`` counts 0 changed cells at both lev
 taken in the engine.
 
 Releases 1.0 and 1.0.1 shipped a different base engine (200 spares in 8 islands) and an ECO engine
-that placed 221 new cells and resized 10; their views are not interchangeable with 1.1's.
+that placed 221 new cells and resized 10, and release 1.1 an engine without memory clock gates
+(100.5 mW on the workload, against 41.9 mW in 1.2). The ports, pins, outline and cycle behaviour
+are the same in every release, but the layouts and timing views of one release are not
+interchangeable with another's.
 
 Clocks
 ------
@@ -161,7 +164,8 @@ coordinates, VDD and VSS alternating in a checkerboard, so each rail's bumps sta
 diagonally. Each bump is taken as a 16 um pad that joins the M9 straps of its rail under it.
 
 The specification's 2.5% of static drop is shared as 1.0% inside each engine and 1.5% in the top.
-With the engines' workload power (99 mW each, an estimate resting on the memories' Liberty and the
-specification's memory figures) the engine's drop is 0.88% and the top's 1.32% on VDD and 1.31% on
-VSS (the sign-off runs that the README's table names). M7 carries a VDD and VSS pair about every
+With the engines' workload power (41.9 mW each in release 1.2, an estimate resting on the memories'
+Liberty and the specification's memory figures) the engine's drop is 0.34% and the top's
+0.69% (the release runs that the README's table names). The sorter draws 255.6 mW on the
+sustained workload. M7 carries a VDD and VSS pair about every
 2.7 um, one centred on each engine's middle, where the engines' M6 pins join the top.

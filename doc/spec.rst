@@ -507,7 +507,8 @@ where those changes fall, of the kinds that they need:
 
 ``flow/engine/spare_plan.tcl`` holds the numbers, generated from the 1.0 ECO by
 ``scripts/spare_plan.py``. On the 1.1 base the plan places 1,550 spares in 18 islands, 203.2 um2 of
-cells. The starting utilization with them counted is 63.0% of the core (61.8% for the synthesized
+cells, and on the 1.2 base 1,554, since the selection islands take one spare of each kind of their
+selection's gates, which the synthesis of 1.2 chose slightly differently. The starting utilization with them counted is 63.0% of the core (61.8% for the synthesized
 cells and macros alone), against the 62% target within the floorplan check's 2 points, inside the
 unchanged outline of 164.43 x 109.62 um.
 

@@ -651,7 +651,8 @@ The bench also counts, in the current engine, the operations issued into the hea
 edges that the 20 gates pass.
 
 We ran ``make gate-compare`` on a working tree whose RTL is that of 4df4686, with the bench's
-changes not yet committed. It took 190 s on 4 threads. Every run compared 2,000,000 cycles, and the
+changes not yet committed. The release run of 1167e36 repeated it among ``make checks``, with the
+same outcome (every run equal, every bad input failed as it must, 169 s). It took 190 s on 4 threads. Every run compared 2,000,000 cycles, and the
 cycles of a core reset itself are not counted. No output differed and no assertion fired in any run.
 
 .. list-table::

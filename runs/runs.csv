@@ -108,3 +108,7 @@ engine-so12j,4bc3a11,engine,sign-off (record),37.1,,8.6,,0,13120.0,55694,75.2,me
 engine-eco-so12j,4bc3a11,engine_eco,sign-off (record),37.8,,8.6,,0,13120.0,55694,75.2,memory-clock-gating.rst
 sorter-so12j,4bc3a11,sorter,sign-off (record; some groups),32.5,,12.6,,,109504.0,16381,85.0,memory-clock-gating.rst
 sorter-eco-so12j,4bc3a11,sorter_eco,sign-off (record; some groups),32.5,,12.6,,,109504.0,16381,85.0,memory-clock-gating.rst
+engine-rel12,1167e36,engine,release,37.1,,8.6,,0,13120.0,55694,75.2,release-1.2.rst
+engine-eco-rel12,1167e36,engine_eco,release,37.8,,8.6,,0,13120.0,55694,75.2,release-1.2.rst
+sorter-rel12,1167e36,sorter,release,32.5,,12.6,,0,109504.0,16381,85.0,release-1.2.rst
+sorter-eco-rel12,1167e36,sorter_eco,release,32.5,,12.6,,0,109504.0,16381,85.0,release-1.2.rst
