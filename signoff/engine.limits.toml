@@ -11,10 +11,13 @@ top_layer = "M6"
 [power]
 macro_mw = { fakeram_256x64 = 2.2, fakeram7_128x64 = 1.5, fakeregfile_128x64 = 1.5, fakeregfile_64x64 = 1.1, fakeram7_64x28 = 0.6 }
 
+# SPEED GRADE 1.25 GHz
+# The core clock of the faster grade: 800 ps, against 853 ps (1171.875 MHz) before. Every other
+# figure, the port budgets in ns among them, stays as it was.
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 0.853
+period_ns = 0.800
 uncertainty_ns = [0.008, 0.025]
 
 [[timing.clock]]

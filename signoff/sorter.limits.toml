@@ -8,10 +8,13 @@ ir_drop_pct = 1.5
 [routing]
 top_layer = "M7"
 
+# SPEED GRADE 1.25 GHz
+# The core clock of the faster grade: 800 ps, against 853 ps (1171.875 MHz) before. Every other
+# figure, the port budgets in ns among them, stays as it was.
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 0.853
+period_ns = 0.800
 uncertainty_ns = [0.008, 0.025]
 
 [[timing.clock]]
