@@ -13,7 +13,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 if {$mode eq "shift"} {
   create_clock -name clk -period 10000 [get_ports clk]
 } else {
-  create_clock -name clk -period 853 [get_ports clk]
+  create_clock -name clk -period 800 [get_ports clk]
 }
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 25 [all_clocks]
@@ -98,14 +98,14 @@ set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[64]}]
 
 # RESETS
 # Both resets are asserted asynchronously and released through a synchronizer, so each is bounded rather than timed to a clock.
-set_max_delay 853 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 800 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 4500 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # CLOCK CROSSINGS
 # Ring accesses cross through a request and acknowledge handshake with two-flop synchronizers, so every path between the clocks is bounded by the faster period instead of timed.
-set_max_delay 853 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 853 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -27,8 +27,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.853,
-      "target_ns": 0.853
+      "period_ns": 0.800,
+      "target_ns": 0.800
     },
     {
       "port": "ring_clk",

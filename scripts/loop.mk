@@ -221,7 +221,7 @@ endef
 # holds DR-2's file alone.
 # $(call dr2_run,object folder,start,seed,log)
 define dr2_run
-	( cd $(DR2)/root && $(abspath $(1))/bench +test=cases +period_ns=0.853 +verilator+rand+reset+$(2) +verilator+seed+$(3) ) > $(4) 2>&1
+	( cd $(DR2)/root && $(abspath $(1))/bench +test=cases +period_ns=0.800 +verilator+rand+reset+$(2) +verilator+seed+$(3) ) > $(4) 2>&1
 endef
 
 $(DR2)/cells.v:

@@ -32,8 +32,14 @@ set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 
 set period [get_property [get_clocks clk] period]
-if {$period != 853} {
-  puts "FAIL loop paths $run: clk period $period, not 853 ps"
+# The clock that the run is judged at: the committed SDC's, or LOOP_PERIOD to read an older layout
+# at its own clock.
+set expected 800
+if {[info exists ::env(LOOP_PERIOD)] && $::env(LOOP_PERIOD) ne ""} {
+  set expected $::env(LOOP_PERIOD)
+}
+if {$period != $expected} {
+  puts "FAIL loop paths $run: clk period $period, not $expected ps"
   exit 1
 }
 set setup_wns [worst_slack -max]

@@ -22,7 +22,7 @@ bench-long:
 	  $(BENCH_LONG_CELLS) rtl/macros/*.sv $(bench_long_files) \
 	  > $(abspath $(BENCH_LONG_OUT))/build.log 2>&1 || { tail -20 $(abspath $(BENCH_LONG_OUT))/build.log; exit 1; }
 	cd $(BENCH_LONG_ROOT) && $(abspath $(BENCH_LONG_OUT))/obj/bench +verilator+seed+1 +test=cases \
-	  +cases=tests/cases/long_cases.txt +seed=8 +period_ns=0.853 > $(abspath $(BENCH_LONG_OUT))/saturation.log 2>&1 \
+	  +cases=tests/cases/long_cases.txt +seed=8 +period_ns=0.800 > $(abspath $(BENCH_LONG_OUT))/saturation.log 2>&1 \
 	  || { tail -20 $(abspath $(BENCH_LONG_OUT))/saturation.log; echo "FAIL $@: the simulator stopped with an error"; exit 1; }
 	grep -E "^(CASE|NOTE|ERROR|FIGURE)" $(BENCH_LONG_OUT)/saturation.log
 	! grep -qE "BENCH FAIL|%Error|Assertion failed" $(BENCH_LONG_OUT)/saturation.log
