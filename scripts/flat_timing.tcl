@@ -49,6 +49,11 @@ set_timing_derate -late 1.10 -cell_delay $memories
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded -digits 1 > $out/setup.txt
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded -digits 1 > $out/hold.txt
 report_check_types -max_slew -max_capacitance -violators > $out/electrical.txt
+# Every endpoint under FLAT_PATHS_MAX ps, for the speed grade's path classes
+if {[info exists ::env(FLAT_PATHS_MAX)] && $::env(FLAT_PATHS_MAX) ne ""} {
+  source scripts/path_rows.tcl
+  path_rows $out/paths.tsv $::env(FLAT_PATHS_MAX)
+}
 set setup_wns [worst_slack -max]
 set setup_tns [total_negative_slack -max]
 set hold_wns [worst_slack -min]
