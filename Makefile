@@ -31,6 +31,7 @@ include tools/equivalence.mk
 include eco/eco.mk
 include eco/sorter_eco.mk
 include scripts/loop.mk
+include scripts/grade.mk
 include tests/long.mk
 
 # SOURCES
@@ -43,7 +44,7 @@ SORTER_RTL ?= $(call design_files,sorter) $(MACRO_MODELS)
 # Procedures shared by the stages; a stage's own script is a dependency of that stage alone.
 FLOW_LIB := flow/lib/common.tcl flow/lib/macros.tcl flow/lib/scan.tcl flow/lib/spares.tcl flow/lib/clock.tcl
 
-.PHONY: handoff signoff signoff-engine signoff-sorter project-checks ci ci-signoff ci-flow ci-early ci-route ci-equivalence equivalence-engine equivalence-sorter all engine sorter synth-engine clock-engine synth-sorter early-engine early-sorter check-floorplan check-floorplan-engine check-floorplan-sorter clean-engine clean-sorter shell-env FORCE
+.PHONY: probe-engine handoff signoff signoff-engine signoff-sorter project-checks ci ci-signoff ci-flow ci-early ci-route ci-equivalence equivalence-engine equivalence-sorter all engine sorter synth-engine clock-engine synth-sorter early-engine early-sorter check-floorplan check-floorplan-engine check-floorplan-sorter clean-engine clean-sorter shell-env FORCE
 all: engine sorter
 engine: build/engine/3_place.def build/engine/3_place.png
 sorter: build/sorter/3_place.def build/sorter/3_place.png
@@ -73,6 +74,16 @@ build/engine/synth.v: build/engine/stamps/synth
 	mkdir -p build/engine/synth
 	printf '%s\n' $(ENGINE_RTL) > build/engine/synth/files.f
 	$(call synthesize,engine,build/engine/synth/files.f,constraints/engine.sdc,$@,build/engine/synth,$(MACROS),rst_n ring_rst_n)
+
+# A synthesis of the engine's RTL (or of PROBE_RTL, a folder with changed copies) in a folder of its
+# own, to judge an RTL change by the estimated paths before any layout
+PROBE ?= build/probe
+PROBE_RTL ?= rtl
+probe-engine:
+	mkdir -p $(PROBE)
+	printf '%s\n' $(patsubst rtl/%,$(PROBE_RTL)/%,$(ENGINE_RTL)) > $(PROBE)/files.f
+	$(call synthesize,engine,$(PROBE)/files.f,constraints/engine.sdc,$(PROBE)/synth.v,$(PROBE),$(MACROS),rst_n ring_rst_n)
+	grep -E "FLOW-04[06]" $(PROBE)/synth.log
 
 build/engine/stamps/1_floorplan: build/engine/synth.v flow/engine/setup.tcl flow/engine/floorplan.tcl constraints/engine.sdc $(FLOW_LIB) FORCE
 	$(call stamp)
