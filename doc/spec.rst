@@ -264,6 +264,25 @@ Reports from an operation that is not younger than the youngest older delete of 
 are ignored here and in all later tracking. That delete, the floor, removed an earlier node of
 the same slot, and only those older operations can still report that node.
 
+From release 1.3 most of the lookup is done one cycle early, for the operation that waits in the
+next cycle. That is the head of the FIFO when the waiting register is free, and the waiting event
+otherwise. Because the issue decision comes late, both are matched, and the decision only selects
+their results at the registers:
+
+- The floor search over the deletes issued 2 to 14 cycles earlier.
+- The matches against the two older cycles of reports.
+- For each level, whether its report in the next cycle can match. This compares the instrument of
+  the operation at that level and its age against the floor.
+
+The entry compares the floor by age, not by sequence number. The report that a level ``L`` stage
+makes in cycle ``c`` comes from the operation that was at level 0 in cycle ``c - L``, so it is
+above the floor exactly when that operation entered level 0 after the floor. Since issues are at
+least two cycles apart, this gives the same result as the sequence compare. In the lookup's own
+cycle only the newest reports' slots are compared. The flop levels and the tables are resolved
+first, and the reports select last. The entry asserts the pipeline facts that this rests on: the
+seq and instrument of every report, the issue gap, and that the event which looks up is the
+candidate that was chosen.
+
 Move reports
 ~~~~~~~~~~~~
 

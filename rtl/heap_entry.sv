@@ -64,6 +64,7 @@ module heap_entry import sorter_pkg::*; #(
   queued_event_t [1:0] push_data;
   logic head_valid;
   queued_event_t head;
+  queued_event_t lookup_head;                               // copy of head for the lookup compares
   logic pop;
 
   logic [INSTRUMENTS_PER_ENGINE-1:0][SLOTS-1:0] presence;
@@ -80,6 +81,8 @@ module heap_entry import sorter_pkg::*; #(
 
   logic waiting_valid;
   queued_event_t waiting;
+  logic [LOCAL_BITS-1:0] lookup_copy_instrument;           // copies of the waiting event's, for the lookup
+  logic [5:0] lookup_copy_slot;
   logic waiting_free;
   logic waiting_held;
 
@@ -91,8 +94,13 @@ module heap_entry import sorter_pkg::*; #(
   logic issue;
 
   issued_delete_t [FLOOR_ENTRIES:1] issued_deletes;
-  logic [LOCAL_BITS-1:0] next_instrument;
-  logic [5:0] next_slot;
+  logic [1:0][LOCAL_BITS-1:0] candidate_instrument;         // [0] the head, [1] the waiting event
+  logic [1:0][5:0] candidate_slot;
+  logic [1:0][FLOOR_ENTRIES:2] candidate_deletes;           // entries of an earlier delete of the slot
+  logic [1:0] candidate_floor_valid;
+  logic [1:0][SEQ_BITS-1:0] candidate_floor_seq;
+  logic [1:0][LEVELS+1:0] candidate_floor_within;           // floor was at level 0 at most n cycles ago
+  logic [LEVELS-1:0][LOCAL_BITS-1:0] level_instruments;
   logic next_floor_valid;
   logic [SEQ_BITS-1:0] next_floor_seq;
   logic floor_valid;
@@ -109,6 +117,9 @@ module heap_entry import sorter_pkg::*; #(
   logic table5_valid;
   logic [4:0] table5_index;
   logic resolved;
+  logic earlier_resolved;
+  position_t earlier_position;
+  logic use_history;
   target_t target;
   logic issued_valid;
   issued_op_t issued;
@@ -156,7 +167,8 @@ module heap_entry import sorter_pkg::*; #(
     .push_data,
     .pop,
     .head_valid,
-    .head_data(head)
+    .head_data(head),
+    .lookup_data(lookup_head)
   );
 
   always_ff @(posedge clk) begin
@@ -227,9 +239,13 @@ module heap_entry import sorter_pkg::*; #(
     end
   end
 
+  // The lookup reads its own copy of the instrument and slot, which leaves the originals to the compares
+  // for the next cycle.
   always_ff @(posedge clk) begin
     if (accept) begin
       waiting <= head;
+      lookup_copy_instrument <= head.instrument;
+      lookup_copy_slot <= head.slot;
     end
   end
 
@@ -287,23 +303,38 @@ module heap_entry import sorter_pkg::*; #(
     end
   end
 
-  assign next_instrument = waiting_free ? head.instrument : waiting.instrument;
-  assign next_slot = waiting_free ? head.slot : waiting.slot;
+  // Both events that can look up in the next cycle are matched, and waiting_free selects last, so the
+  // issue decision stays out of the compares. Two deletes of one slot have an add between them, so a
+  // delete's floor issued at least four cycles before it, and the youngest entry and level 0 are not
+  // compared.
+  assign candidate_instrument[0] = lookup_head.instrument;
+  assign candidate_slot[0] = lookup_head.slot;
+  assign candidate_instrument[1] = waiting.instrument;
+  assign candidate_slot[1] = waiting.slot;
 
-  // Two deletes of one slot have an add between them, so a delete's floor issued at least four
-  // cycles before it, and the youngest entry and level 0 are not compared.
   always_comb begin
-    next_floor_valid = 1'b0;
-    next_floor_seq = '0;
-    for (int cycle = FLOOR_ENTRIES; cycle >= 2; cycle--) begin
-      if (issued_deletes[cycle].valid
-          && issued_deletes[cycle].instrument == next_instrument
-          && issued_deletes[cycle].slot == next_slot) begin
-        next_floor_valid = 1'b1;
-        next_floor_seq = issued_deletes[cycle].seq;
+    for (int candidate = 0; candidate < 2; candidate++) begin
+      candidate_floor_valid[candidate] = 1'b0;
+      candidate_floor_seq[candidate] = '0;
+      for (int cycle = FLOOR_ENTRIES; cycle >= 2; cycle--) begin
+        candidate_deletes[candidate][cycle] = issued_deletes[cycle].valid
+                                            && issued_deletes[cycle].instrument == candidate_instrument[candidate]
+                                            && issued_deletes[cycle].slot == candidate_slot[candidate];
+        if (candidate_deletes[candidate][cycle]) begin
+          candidate_floor_valid[candidate] = 1'b1;
+          candidate_floor_seq[candidate] = issued_deletes[cycle].seq;
+        end
+      end
+      candidate_floor_within[candidate][1:0] = '0;
+      for (int cycle = 2; cycle <= LEVELS + 1; cycle++) begin
+        candidate_floor_within[candidate][cycle] = candidate_floor_within[candidate][cycle - 1]
+                                                 || candidate_deletes[candidate][cycle];
       end
     end
   end
+
+  assign next_floor_valid = waiting_free ? candidate_floor_valid[0] : candidate_floor_valid[1];
+  assign next_floor_seq = waiting_free ? candidate_floor_seq[0] : candidate_floor_seq[1];
 
   always_ff @(posedge clk) begin
     floor_valid <= next_floor_valid;
@@ -311,7 +342,7 @@ module heap_entry import sorter_pkg::*; #(
   end
 
   // LOOKUP IN THE FLOP LEVELS
-  assign lookup_instrument = waiting.instrument;
+  assign lookup_instrument = lookup_copy_instrument;
 
   // An empty position keeps the slot of its last node, so a match also needs an occupied position.
   // A hole holds slot 63 until the pull-up fills it, so it never matches.
@@ -319,7 +350,7 @@ module heap_entry import sorter_pkg::*; #(
     flop_found = 1'b0;
     flop_position = '0;
     for (int node = 6; node >= 0; node--) begin
-      if (lookup_nodes[node].slot == waiting.slot
+      if (lookup_nodes[node].slot == lookup_copy_slot
           && lookup_nodes[node].free != subtree_size(int'(FLOP_LEVEL[node]))) begin
         flop_found = 1'b1;
         flop_position.level = FLOP_LEVEL[node];
@@ -329,55 +360,82 @@ module heap_entry import sorter_pkg::*; #(
   end
 
   // LOOKUP IN THE MOVE REPORTS
+  // The data fields of issued_deletes shift for every operation, so entry L holds the operation at level L.
+  always_comb begin
+    level_instruments[0] = issue_op.instrument;
+    for (int level = 1; level < LEVELS; level++) begin
+      level_instruments[level] = issued_deletes[level].instrument;
+    end
+  end
+
   move_history u_history (
     .clk,
     .reports_q,
-    .next_instrument,
-    .next_slot,
-    .next_floor_valid,
-    .next_floor_seq,
-    .instrument(waiting.instrument),
-    .slot(waiting.slot),
-    .floor_valid,
-    .floor_seq,
+    .candidate_instrument,
+    .candidate_slot,
+    .candidate_floor_within,
+    .select_head(waiting_free),
+    .level_instruments,
+    .slot(lookup_copy_slot),
     .found(history_found),
     .position(history_position)
   );
 
   // LOOKUP IN THE POSITION TABLES
-  assign table3_valid = table3_read_data[4 * waiting.slot[3:0] + 3];
-  assign table3_index = table3_read_data[4 * waiting.slot[3:0] +: 3];
-  assign table4_valid = table4_read_data[8 * waiting.slot[2:0] + 7];
-  assign table4_index = table4_read_data[8 * waiting.slot[2:0] +: 4];
-  assign table5_valid = table5_read_data[8 * waiting.slot[2:0] + 7];
-  assign table5_index = table5_read_data[8 * waiting.slot[2:0] +: 5];
+  assign table3_valid = table3_read_data[4 * lookup_copy_slot[3:0] + 3];
+  assign table3_index = table3_read_data[4 * lookup_copy_slot[3:0] +: 3];
+  assign table4_valid = table4_read_data[8 * lookup_copy_slot[2:0] + 7];
+  assign table4_index = table4_read_data[8 * lookup_copy_slot[2:0] +: 4];
+  assign table5_valid = table5_read_data[8 * lookup_copy_slot[2:0] + 7];
+  assign table5_index = table5_read_data[8 * lookup_copy_slot[2:0] +: 5];
 
   // TARGET
+  // The move reports resolve last, so they select after the flop levels and the tables are settled.
+  always_comb begin
+    earlier_resolved = 1'b1;
+    if (flop_found) begin
+      earlier_position = flop_position;
+    end else if (table3_valid) begin
+      earlier_position.level = 3'd3;
+      earlier_position.index = {2'b0, table3_index};
+    end else if (table4_valid) begin
+      earlier_position.level = 3'd4;
+      earlier_position.index = {1'b0, table4_index};
+    end else if (table5_valid) begin
+      earlier_position.level = 3'd5;
+      earlier_position.index = table5_index;
+    end else begin
+      earlier_position = '0;
+      earlier_resolved = 1'b0;
+    end
+  end
+
+  assign use_history = history_found && !flop_found;
+  assign resolved = use_history || earlier_resolved;
+
   always_comb begin
     target.floor_valid = floor_valid;
     target.floor_seq = floor_seq;
-    resolved = 1'b1;
-    if (flop_found) begin
-      target.position = flop_position;
-    end else if (history_found) begin
-      target.position = history_position;
-    end else if (table3_valid) begin
-      target.position.level = 3'd3;
-      target.position.index = {2'b0, table3_index};
-    end else if (table4_valid) begin
-      target.position.level = 3'd4;
-      target.position.index = {1'b0, table4_index};
-    end else if (table5_valid) begin
-      target.position.level = 3'd5;
-      target.position.index = table5_index;
-    end else begin
-      target.position = '0;
-      resolved = 1'b0;
-    end
+    target.position = use_history ? history_position : earlier_position;
   end
 
   // Every accepted delete's slot stands somewhere that the lookup sees.
   assert property (@(posedge clk) disable iff (!rst_n) issue && waiting.op == OP_DELETE |-> resolved);
+
+  // The history places reports and the floor by their age. That holds while every report of level L comes
+  // from the operation at level 0 L + 1 cycles earlier, issues are at least two cycles apart, and the
+  // waiting event is the candidate that waiting_free chose.
+  for (genvar report = 0; report < LEVELS * STAGE_REPORTS; report++) begin : g_report
+    report_age: assert property (@(posedge clk) disable iff (!rst_n)
+      reports_q[report].valid |-> reports_q[report].seq == issued_deletes[report / STAGE_REPORTS + 1].seq
+                                  && reports_q[report].instrument == issued_deletes[report / STAGE_REPORTS + 1].instrument);
+  end
+
+  issue_gap: assert property (@(posedge clk) disable iff (!rst_n) issue |-> !issue_op.valid);
+  lookup_candidate: assert property (@(posedge clk) disable iff (!rst_n)
+    waiting_valid |-> waiting == ($past(waiting_free) ? $past(head) : $past(waiting)));
+  lookup_copy: assert property (@(posedge clk) disable iff (!rst_n)
+    waiting_valid |-> lookup_copy_instrument == waiting.instrument && lookup_copy_slot == waiting.slot);
 
   // ISSUE
   // Only the fields that vary are registered. Level 0 fills in the roots.
