@@ -186,10 +186,25 @@ module engine import sorter_pkg::*; (
     end
   end
 
+  // up_ready comes from the top late in the cycle, so the data register's next value is found for
+  // both of its values and it selects last, beside the register. The register takes the same value
+  // as a load on a grant.
+  function automatic engine_update_t up_data_next(input logic load_case);
+    logic ask_case;
+    logic bid_case;
+    ask_case = load_case && ask_head_valid && (!bid_head_valid || ask_turn);
+    bid_case = load_case && bid_head_valid && !ask_case;
+    return ask_case ? ask_head : bid_case ? bid_head : up_data;
+  endfunction
+
+  (* keep *) engine_update_t up_data_if_ready;
+  (* keep *) engine_update_t up_data_if_stalled;
+
+  assign up_data_if_ready = up_data_next(1'b1);
+  assign up_data_if_stalled = up_data_next(!up_valid);
+
   always_ff @(posedge clk) begin
-    if (grant_bid || grant_ask) begin
-      up_data <= grant_ask ? ask_head : bid_head;
-    end
+    up_data <= up_ready ? up_data_if_ready : up_data_if_stalled;
   end
 
   // RING NODE AND COUNTERS

@@ -16,16 +16,51 @@ module lane_buffer #(
 );
 
   logic push;
-  logic pop;
-  logic head_free;
-  logic second_valid_next;
 
+  // NEXT STATE
+  // in_valid and out_ready arrive late in the cycle (from ports, or from the far end of a wire), so
+  // every register's next value is found for each of their four combinations and they select it last.
+  // The candidates are kept, so that synthesis leaves the select beside the registers.
   // Ready is low while the second entry is held, so a push always finds it free and the second
-  // entry loads on every push. The late pop then reaches only the head and the control bits.
+  // entry loads on every push.
+  typedef struct packed {
+    logic out_valid;
+    logic second_valid;
+    logic in_ready;
+    logic [WIDTH-1:0] out_data;
+    logic [WIDTH-1:0] second_data;
+  } state_t;
+
+  function automatic state_t next_state(input logic valid_in, input logic ready_out);
+    logic push_case;
+    logic pop_case;
+    logic head_free_case;
+    logic second_next;
+    state_t next;
+    push_case = valid_in && in_ready;
+    pop_case = out_valid && ready_out;
+    head_free_case = pop_case || !out_valid;
+    second_next = second_valid ? !pop_case : push_case && !head_free_case;
+    next.out_valid = head_free_case ? second_valid || push_case : 1'b1;
+    next.second_valid = second_next;
+    next.in_ready = enable && !second_next;
+    next.out_data = head_free_case && (second_valid || push_case) ? (second_valid ? second_data : in_data) : out_data;
+    next.second_data = push_case ? in_data : second_data;
+    return next;
+  endfunction
+
+  (* keep *) state_t next_idle;                    // neither valid nor ready
+  (* keep *) state_t next_popped;                  // ready alone
+  (* keep *) state_t next_pushed;                  // valid alone
+  (* keep *) state_t next_both;
+  state_t next;
+
+  assign next_idle = next_state(1'b0, 1'b0);
+  assign next_popped = next_state(1'b0, 1'b1);
+  assign next_pushed = next_state(1'b1, 1'b0);
+  assign next_both = next_state(1'b1, 1'b1);
+  assign next = in_valid ? (out_ready ? next_both : next_pushed) : (out_ready ? next_popped : next_idle);
   assign push = in_valid && in_ready;
-  assign pop = out_valid && out_ready;
-  assign head_free = pop || !out_valid;
-  assign second_valid_next = second_valid ? !pop : push && !head_free;
 
   // CONTROL
   always_ff @(posedge clk) begin
@@ -34,20 +69,16 @@ module lane_buffer #(
       second_valid <= 1'b0;
       in_ready <= 1'b0;
     end else begin
-      out_valid <= head_free ? second_valid || push : 1'b1;
-      second_valid <= second_valid_next;
-      in_ready <= enable && !second_valid_next;
+      out_valid <= next.out_valid;
+      second_valid <= next.second_valid;
+      in_ready <= next.in_ready;
     end
   end
 
   // DATA
   always_ff @(posedge clk) begin
-    if (head_free && (second_valid || push)) begin
-      out_data <= second_valid ? second_data : in_data;
-    end
-    if (push) begin
-      second_data <= in_data;
-    end
+    out_data <= next.out_data;
+    second_data <= next.second_data;
   end
 
   // CHECKS

@@ -42,59 +42,87 @@ module merge_stage import sorter_pkg::*; #(
   logic chain_push;
   logic engine_push;
   logic pop;
-  logic [1:0] kept;                               // entries that stay after this edge
-  logic [1:0] held;                               // entries after this edge
-  logic [WORD_BITS-1:0] first_push_word;          // the chain goes first when both push
+  logic engine_turn;
 
   assign chain_push = chain_valid && chain_ready;
   assign engine_push = engine_valid && engine_ready;
   assign pop = out_valid && out_ready;
-  assign kept = pop ? 2'(second_valid) : 2'(out_valid) + 2'(second_valid);
-  assign held = kept + 2'(chain_push) + 2'(engine_push);
-  assign first_push_word = chain_push ? chain_word : engine_word;
 
-  always_ff @(posedge clk) begin
-    if (kept == 2'd0) begin
-      out_word <= first_push_word;
-    end else if (pop) begin
-      out_word <= second_word;
-    end
-    if (kept == 2'd0) begin
-      second_word <= engine_word;
-    end else if (kept == 2'd1) begin
-      second_word <= first_push_word;
-    end
-  end
-
-  // READY AND ALTERNATION
+  // NEXT STATE
+  // out_ready is the next stage's registered ready, which arrives from a column away late in the
+  // cycle, so every register's next value is found for both of its values and it selects last. The
+  // candidates are kept, so that synthesis leaves the select beside the registers.
   // With room for one update, an input known to be waiting gets it, and two waiting inputs take
   // turns. Otherwise the chain keeps it while it streams, and the engine gets it when neither pushed.
-  logic chain_waiting;
-  logic engine_waiting;
-  logic engine_turn;
-  logic chain_next;
-  logic engine_next;
-  logic engine_turn_next;
+  typedef struct packed {
+    logic out_valid;
+    logic second_valid;
+    logic chain_ready;
+    logic engine_ready;
+    logic engine_turn;
+    logic [WORD_BITS-1:0] out_word;
+    logic [WORD_BITS-1:0] second_word;
+  } state_t;
 
-  assign chain_waiting = chain_valid && !chain_push;
-  assign engine_waiting = engine_valid && !engine_push;
+  function automatic state_t next_state(input logic ready_out);
+    logic pop_case;
+    logic [1:0] kept;                             // entries that stay after this edge
+    logic [1:0] held;                             // entries after this edge
+    logic [WORD_BITS-1:0] first_push_word;        // the chain goes first when both push
+    logic chain_waiting;
+    logic engine_waiting;
+    state_t next;
+    pop_case = out_valid && ready_out;
+    kept = pop_case ? 2'(second_valid) : 2'(out_valid) + 2'(second_valid);
+    held = kept + 2'(chain_push) + 2'(engine_push);
+    first_push_word = chain_push ? chain_word : engine_word;
+    chain_waiting = chain_valid && !chain_push;
+    engine_waiting = engine_valid && !engine_push;
 
-  always_comb begin
-    chain_next = 1'b0;
-    engine_next = 1'b0;
-    engine_turn_next = engine_turn;
+    next.out_word = out_word;
+    next.second_word = second_word;
+    if (kept == 2'd0) begin
+      next.out_word = first_push_word;
+    end else if (pop_case) begin
+      next.out_word = second_word;
+    end
+    if (kept == 2'd0) begin
+      next.second_word = engine_word;
+    end else if (kept == 2'd1) begin
+      next.second_word = first_push_word;
+    end
+
+    next.chain_ready = 1'b0;
+    next.engine_ready = 1'b0;
+    next.engine_turn = engine_turn;
     if (held == 2'd0) begin
-      chain_next = 1'b1;
-      engine_next = 1'b1;
+      next.chain_ready = 1'b1;
+      next.engine_ready = 1'b1;
     end else if (held == 2'd1) begin
       if (chain_waiting && engine_waiting) begin
-        chain_next = !engine_turn;
-        engine_turn_next = !engine_turn;
+        next.chain_ready = !engine_turn;
+        next.engine_turn = !engine_turn;
       end else begin
-        chain_next = chain_waiting || (chain_push && !engine_waiting);
+        next.chain_ready = chain_waiting || (chain_push && !engine_waiting);
       end
-      engine_next = !chain_next;
+      next.engine_ready = !next.chain_ready;
     end
+    next.out_valid = held != 2'd0;
+    next.second_valid = held == 2'd2;
+    return next;
+  endfunction
+
+  (* keep *) state_t next_if_ready;
+  (* keep *) state_t next_if_stalled;
+  state_t next;
+
+  assign next_if_ready = next_state(1'b1);
+  assign next_if_stalled = next_state(1'b0);
+  assign next = out_ready ? next_if_ready : next_if_stalled;
+
+  always_ff @(posedge clk) begin
+    out_word <= next.out_word;
+    second_word <= next.second_word;
   end
 
   always_ff @(posedge clk) begin
@@ -105,18 +133,18 @@ module merge_stage import sorter_pkg::*; #(
       engine_ready <= 1'b0;
       engine_turn <= 1'b0;
     end else begin
-      out_valid <= held != 2'd0;
-      second_valid <= held == 2'd2;
-      chain_ready <= chain_next;
-      engine_ready <= engine_next;
-      engine_turn <= engine_turn_next;
+      out_valid <= next.out_valid;
+      second_valid <= next.second_valid;
+      chain_ready <= next.chain_ready;
+      engine_ready <= next.engine_ready;
+      engine_turn <= next.engine_turn;
     end
   end
 
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (kept + 2'(chain_push) + 2'(engine_push) <= 3'd2);
+      assert (3'(pop ? 2'(second_valid) : 2'(out_valid) + 2'(second_valid)) + 3'(chain_push) + 3'(engine_push) <= 3'd2);
     end
   end
 
