@@ -359,6 +359,16 @@ Every merge stage is a two-entry elastic buffer with a registered ready. When bo
 the stage's own engine hold an update, the stage alternates between them. The east output
 register drives ``up*_data``.
 
+Late selects
+~~~~~~~~~~~~
+
+``ev*_valid`` and ``up*_ready`` reach the top's registers late in the cycle (340 and 430 ps of
+budget), and each merge stage's ``out_ready`` comes from the next column. The lane buffers and the
+merge stages therefore find the next value of every register for each value of these inputs, and
+the inputs select among the candidates beside the registers. The engine's update register is built
+the same way for ``up_ready``. Every register takes exactly the value that the enabled loads above
+give it, in every cycle, so nothing changes at the ports (``make grade-compare``).
+
 Latency
 ~~~~~~~
 
