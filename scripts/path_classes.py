@@ -35,8 +35,15 @@ def classify(classes, start, end):
     return "other"
 
 
+def short(name):
+    """A register's name without its pin and the synthesized suffix."""
+    return re.sub(r"\$_\w+(/\w+)?$", "", name)
+
+
 def main():
-    level, path = sys.argv[1], sys.argv[2]
+    rst = "--rst" in sys.argv
+    arguments = [argument for argument in sys.argv[1:] if argument != "--rst"]
+    level, path = arguments[0], arguments[1]
     classes = {"engine": ENGINE_CLASSES, "sorter": SORTER_CLASSES, "flat": None}[level]
     rows = []
     total = None
@@ -72,8 +79,17 @@ def main():
             entry["failing"] += 1
         if entry["worst"] is None or slack < float(entry["worst"]["slack_ps"]):
             entry["worst"] = fields
+    ordered = sorted(table.items(), key=lambda item: float(item[1]["worst"]["slack_ps"]))
+    if rst:
+        print(".. list-table::\n   :header-rows: 1\n")
+        print("   * - Class\n     - Worst (ps)\n     - Failing endpoints\n     - Cells\n     - Worst path")
+        for name, entry in ordered:
+            worst = entry["worst"]
+            print(f"   * - {name}\n     - {float(worst['slack_ps']):.1f}\n     - {entry['failing']}\n"
+                  f"     - {worst['cells']}\n     - ``{short(worst['startpoint'])}`` to ``{short(worst['endpoint'])}``")
+        return
     print("class\tworst_ps\tfailing\tendpoints_listed\tstartpoint\tendpoint\tcells")
-    for name, entry in sorted(table.items(), key=lambda item: float(item[1]["worst"]["slack_ps"])):
+    for name, entry in ordered:
         worst = entry["worst"]
         print(f"{name}\t{worst['slack_ps']}\t{entry['failing']}\t{entry['count']}\t{worst['startpoint']}\t"
               f"{worst['endpoint']}\t{worst['cells']}")
