@@ -200,8 +200,12 @@ module engine import sorter_pkg::*; (
   (* keep *) engine_update_t up_data_if_ready;
   (* keep *) engine_update_t up_data_if_stalled;
 
-  assign up_data_if_ready = up_data_next(1'b1);
-  assign up_data_if_stalled = up_data_next(!up_valid);
+  // The function reads the registers directly, so it is called from always_comb, whose sensitivity
+  // takes in what the function reads, and not from a continuous assignment.
+  always_comb begin
+    up_data_if_ready = up_data_next(1'b1);
+    up_data_if_stalled = up_data_next(!up_valid);
+  end
 
   always_ff @(posedge clk) begin
     up_data <= up_ready ? up_data_if_ready : up_data_if_stalled;

@@ -427,7 +427,8 @@ module heap_entry import sorter_pkg::*; #(
   // waiting event is the candidate that waiting_free chose.
   for (genvar report = 0; report < LEVELS * STAGE_REPORTS; report++) begin : g_report
     report_age: assert property (@(posedge clk) disable iff (!rst_n)
-      reports_q[report].valid |-> reports_q[report].seq == issued_deletes[report / STAGE_REPORTS + 1].seq
+      reports_q[report].valid |-> $past(issue_op.valid, report / STAGE_REPORTS + 1)
+                                  && reports_q[report].seq == issued_deletes[report / STAGE_REPORTS + 1].seq
                                   && reports_q[report].instrument == issued_deletes[report / STAGE_REPORTS + 1].instrument);
   end
 

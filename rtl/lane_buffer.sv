@@ -55,10 +55,14 @@ module lane_buffer #(
   (* keep *) state_t next_both;
   state_t next;
 
-  assign next_idle = next_state(1'b0, 1'b0);
-  assign next_popped = next_state(1'b0, 1'b1);
-  assign next_pushed = next_state(1'b1, 1'b0);
-  assign next_both = next_state(1'b1, 1'b1);
+  // The function reads the registers directly, so it is called from always_comb, whose sensitivity
+  // takes in what the function reads, and not from a continuous assignment.
+  always_comb begin
+    next_idle = next_state(1'b0, 1'b0);
+    next_popped = next_state(1'b0, 1'b1);
+    next_pushed = next_state(1'b1, 1'b0);
+    next_both = next_state(1'b1, 1'b1);
+  end
   assign next = in_valid ? (out_ready ? next_both : next_pushed) : (out_ready ? next_popped : next_idle);
   assign push = in_valid && in_ready;
 

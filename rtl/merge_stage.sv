@@ -116,8 +116,12 @@ module merge_stage import sorter_pkg::*; #(
   (* keep *) state_t next_if_stalled;
   state_t next;
 
-  assign next_if_ready = next_state(1'b1);
-  assign next_if_stalled = next_state(1'b0);
+  // The function reads the registers directly, so it is called from always_comb, whose sensitivity
+  // takes in what the function reads, and not from a continuous assignment.
+  always_comb begin
+    next_if_ready = next_state(1'b1);
+    next_if_stalled = next_state(1'b0);
+  end
   assign next = out_ready ? next_if_ready : next_if_stalled;
 
   always_ff @(posedge clk) begin
