@@ -218,8 +218,10 @@ black boxes, so the engine's update register and the entry rest on reasoning, th
        cycles and a reset: on Icarus Verilog 13, 1,996 of 2,000 cycles differ, with ``in_ready``,
        ``out_valid`` and ``out_data`` unknown throughout. Icarus could not read the package that
        the merge stage and the engine import, so for those two the fault rests on the reference
-       netlist's list and on reasoning
-     - open
+       netlist's list and on reasoning. After the fix (candidates in ``always_comb``), the same
+       kind of bench on Icarus Verilog 13 gives 0 of 20,000 cycles different for the lane buffer,
+       and ``make grade-compare`` passed again
+     - fixed
    * - R13-2
      - Forwarding at an issue gap of two. Add A of book b enters level 0 in cycle t, swaps with the
        root (slot s) and reports s at (1, 0). Delete D of s is held by the gap rule in t, looks up
@@ -340,8 +342,9 @@ black boxes, so the engine's update register and the entry rest on reasoning, th
        because issues are at least two cycles apart.
      - Mutants run 300,000 cycles with the assertions on: a report seq of ``op.seq + 1`` in
        ``level_compute`` fails ``report_age`` 263 ns into the run, just after the sweep, and the
-       delayed reports never fail it
-     - open
+       delayed reports never fail it. With the valid issue added to the property, the delayed
+       reports fail ``report_age`` 264 ns into the run, before any other assertion
+     - fixed
    * - R13-9
      - ``lookup_candidate`` checks the rule by which ``waiting`` is loaded, which its enable gives
        by construction, and not the select that the compares use. With ``select_head`` tied to
