@@ -26,12 +26,12 @@ global_connect
 set_propagated_clock [all_clocks]
 
 # USEFUL SKEW
-# The entry's lookup tracking ends at its issued register after some 22 gates, and missed by 12 ps
-# after routing (run engine-12b), while the paths that start there keep over 500 ps. The margin
-# repair below can take back some of what the first repair gave them (-4 ps at global route in
-# engine-12e, with one buffer), so those registers are clocked two buffers later. Hold repair covers
-# the short paths into them.
-delay_register_clocks $late_registers $late_clock_buffer 2
+# Registers named in late_registers are clocked two buffers later. Release 1.2 did so for the
+# entry's issued register, whose lookup took some 22 gates; the lookup is shorter now, and no
+# register is skewed.
+if {[llength $late_registers]} {
+  delay_register_clocks $late_registers $late_clock_buffer 2
+}
 
 # Port budgets follow the built tree, so the constraints are read again.
 set ::clock_tree_built 1

@@ -112,8 +112,8 @@ set macro_clock_pins {clk rclk wclk}
 # 7 ps short of 1.1's (run engine-eco-so12), while the registers' paths into them keep over 100 ps
 # (40 ps at level 3): their gates are ICGx8DC, about 13 ps faster. The gates are kept from repair.
 set memory_gate_masters {clk ICGx8DC_ASAP7_75t_SL rclk ICGx5_ASAP7_75t_SL wclk ICGx5_ASAP7_75t_SL}
-# Registers clocked late, for useful skew
-set late_registers {^u_(bid|ask)\.u_entry\.issued\\\[}
+# Registers clocked late, for useful skew (none)
+set late_registers {}
 set late_clock_buffer BUFx2_ASAP7_75t_R
 
 # REPAIR
