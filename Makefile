@@ -178,12 +178,7 @@ build/sorter/stamps/3_place: build/sorter/2_grid.odb flow/sorter/setup.tcl flow/
 build/sorter/3_place.odb: build/sorter/stamps/3_place
 	$(call layout,sorter,flow/sorter/place.tcl,build/sorter/logs/3_place.log)
 
-# The clock tree stage reads copies of the engine's views that balance the top's registers against
-# the middle of the engines' registers (flow/lib/cts_view.py).
-build/sorter/cts/engine_%.lib: build/engine/abstract/engine_%.lib flow/lib/cts_view.py
-	mkdir -p build/sorter/cts
-	$(PYTHON) flow/lib/cts_view.py $< $@
-build/sorter/stamps/4_clock: build/sorter/3_place.odb build/sorter/cts/engine_slow.lib build/sorter/cts/engine_fast.lib flow/sorter/setup.tcl flow/sorter/clock.tcl constraints/sorter.sdc $(FLOW_LIB) FORCE
+build/sorter/stamps/4_clock: build/sorter/3_place.odb build/engine/abstract/engine_slow.lib build/engine/abstract/engine_fast.lib flow/sorter/setup.tcl flow/sorter/clock.tcl constraints/sorter.sdc $(FLOW_LIB) FORCE
 	$(call stamp)
 build/sorter/4_clock.odb: build/sorter/stamps/4_clock
 	$(call layout,sorter,flow/sorter/clock.tcl,build/sorter/logs/4_clock.log)

@@ -1,11 +1,9 @@
 source flow/lib/common.tcl
 source flow/$block/setup.tcl
-# The engines' views for this stage state their latest internal clock arrival as the mean of their
-# earliest and latest (flow/lib/cts_view.py), so that the tree clocks the top's registers with the
-# middle of the engines' registers, not after nearly all of them. Their timing arcs are the views'.
-proc extra_libs {corner} {
-  return [lmap name $::hard_blocks { string cat $::build/cts/${name}_$corner.lib }]
-}
+# The engines' views state their earliest and latest internal clock arrival, and the tree builder
+# balances the top's registers against the latest. Without useful skew inside the engine the latest
+# lies at the mean of the engine's registers (about 291 ps at SS, 12,550 registers from 102 to
+# 321 ps in run engine-13f), which is also where flat timing takes the port budgets from.
 read_kit_corners
 read_db $build/3_place.odb
 read_constraints func

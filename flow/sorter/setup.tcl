@@ -43,12 +43,14 @@ set ring_port scan_in\[64\]
 # PLACEMENT
 set placement_density 0.65
 set port_buffer BUFx3_ASAP7_75t_R
-# Flat timing takes the port budgets' reference from the mean of every register, the engines' too,
-# which lies about 120 ps earlier than at the top alone. Repair holds the update outputs 25 ps
-# tighter for setup, and the inputs on clk earlier for hold, to cover it. The ready inputs get 15 ps,
-# since 25 ps of hold padding there left their setup paths 0.2 ps short at sign-off.
-set flow_output_budgets {{up0_valid up0_data[*] up1_valid up1_data[*]} 455}
-set flow_input_hold {{ev0_valid ev0_data[*] ev1_valid ev1_data[*]} -25 {up0_ready up1_ready} -15}
+# Flat timing takes the port budgets' reference from a register inside an engine, whose clock shares
+# only the root with the update lane registers, so the outputs get about 60 ps less credit for the
+# common clock path there than at the top alone (-14.8 ps flat against +45.1 ps at the top, release
+# 1.2's layouts at 800 ps). Repair holds the update outputs 60 ps tighter to cover it. The inputs
+# keep 5 ps of extra hold, since the sign-off of release 1.2 left their hold 52 ps over at FF and the
+# 25 ps of earlier releases cost their setup paths about 50 ps.
+set flow_output_budgets {{up0_valid up0_data[*] up1_valid up1_data[*]} 490}
+set flow_input_hold {{ev0_valid ev0_data[*] ev1_valid ev1_data[*]} -5 {up0_ready up1_ready} -5}
 
 # GRID
 # Followpin rails, M5 and M6 straps in the top's own rows, M7 straps across the engines onto their M6
@@ -83,9 +85,11 @@ set hold_margin 10
 
 # ROUTE
 # Global routing keeps a quarter of each layer's tracks free, as the kit's own setting does. Detailed
-# routing starts only within 20 ps of the clock, and stops after 30 minutes if it does not converge.
+# routing starts only within 40 ps of the clock, and stops after 30 minutes if it does not converge.
+# Global routing reads the port paths some 40 ps worse than the routed top does (-30.3 ps against
+# +8.8 ps in run sorter-13f), so 20 ps stopped every 800 ps run there.
 set layer_adjustment 0.25
-set route_slack_limit 20
+set route_slack_limit 40
 set route_iterations 64
 set route_time_limit 1800
 
