@@ -9,7 +9,9 @@ Views
 
 ``make handoff`` writes the hand-off views of both levels of both revisions into
 ``build/handoff/`` (``base/engine``, ``base/sorter``, ``eco/engine``, ``eco/sorter``). The sorter is
-delivered as one hard block; the engine views are included for flat analysis. Each folder holds:
+delivered as one hard block; the engine views are included for flat analysis. The views of release
+1.3 are for the 1.25 GHz speed grade: ``clk`` at 800 ps in ``func``, with the same port budgets in
+ns as before. Release 1.2's views, at 853 ps, stay buildable from its commit. Each folder holds:
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +65,7 @@ so the base layers (cells, fill, taps and the clock tree's cells) of the two eng
 the same, and the clock tree, macros, pins and power grid are unchanged. The top is the same routed
 top in both, with the same pins, floorplan, grid and timing budgets; only the engine's layout and
 timing views differ. The ECO engine keeps less setup margin inside (see the release's run record)
-and the same port budgets. Event-to-update latency is 13 cycles in both. Sign-off compares the ECO
+and the same port budgets. Event-to-update latency is 13 cycles in both, 10.40 ns at 800 ps. Sign-off compares the ECO
 engine with the base engine's DEF (base layers, placement, ports, pins, outline, clock tree), and
 the ECO top with the base top's final netlist (ports, logic, connections, clock tree, and no cell
 added, resized or removed), not with its placement, because the ECO top's layout files are the
@@ -87,7 +89,7 @@ Clocks
      - Source
      - Modes
    * - ``clk``
-     - 853 ps (1171.875 MHz), three times the 25GbE feed word clock
+     - 800 ps (1.25 GHz), the speed grade of release 1.3; releases 1.0 to 1.2 ran at 853 ps
      - chip PLL, south pin
      - ``func``; 10 ns in ``shift``
    * - ``ring_clk``

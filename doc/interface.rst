@@ -24,7 +24,7 @@ theirs through an AND gate with a reset synchronizer beside their edge, so they 
      - in
      - 
      - south
-     - core clock, 853 ps
+     - core clock, 800 ps
    * - ``rst_n``
      - in
      - async

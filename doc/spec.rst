@@ -5,7 +5,7 @@ The sorter keeps the best bid and the best ask of 96 instruments for the order b
 market-making ASIC. Add and delete events for price levels arrive on two 64-bit lanes at the
 west edge. Every book's levels are kept in a pipelined binary heap, and an update leaves on one
 of two 64-bit lanes at the east edge whenever the best level of a book changes. The block is
-built in ASAP7 and runs at 1171.875 MHz (853 ps).
+built in ASAP7 and runs at 1.25 GHz (800 ps), the chip's faster speed grade.
 
 The ports, formats, registers and the outcome of every request are given in the interface
 specification (doc/interface.rst). This document gives the structure, the heap rules, the
@@ -24,7 +24,7 @@ Partitions
    * - Hardened partition
      - ``engine``, instances ``u_engine0`` to ``u_engine5``
    * - Core clock and reset
-     - ``clk`` (853 ps), ``rst_n``
+     - ``clk`` (800 ps), ``rst_n``
    * - Register ring clock and reset
      - ``ring_clk`` (10 ns, asynchronous to ``clk``), ``ring_rst_n``
    * - Timing modes
