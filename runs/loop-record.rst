@@ -341,6 +341,24 @@ other way round. It must fail, and it did, at cycle 10,052 of seed 1::
 The whole target took 2.5 minutes on 4 threads. No formal equivalence proof was run between the two
 RTL versions.
 
+Speed grade 1.25 GHz
+--------------------
+
+The 800 ps grade restructured the entry's lookup (commit bf76d39) and gave the lane buffers, merge
+stages and the engine's update register late selects (ae42bf4, a4a878e), each with every register
+taking the same value in every cycle. Their cycle-exact check is ``make grade-compare``: the engine
+of the current RTL beside release 1.2's (1167e36) in eight runs of 2,000,000 cycles, and the
+sorter beside release 1.2's in twelve runs of 400,000 cycles, every output compared in every cycle.
+It passed on a4a878e (537 s on 4 threads), and its two bad inputs failed::
+
+   ERROR cycle 429: outputs differ, current 001e330034b7a earlier 001e3322a7d7a
+     up_data 19801a5, 199153e
+   ERROR cycle 384: outputs differ, current 08000000008bc1f404000000016c6ef9fdd20000000000000000 ...
+     up0 1 0000000011783e80, 1 000000000b473e90
+
+The loop itself did not change. Its slack at both clocks is in the speed grade's record; at 800 ps
+it keeps +83.8 ps from read data in the base and +53.4 ps in the ECO revision.
+
 What stays open
 ---------------
 
