@@ -245,8 +245,8 @@ clean-engine:
 	rm -rf build/engine
 
 # FLOORPLAN CHECKS
-# The placed level against its floorplan, scan and routing-layer targets. The case in tests/cases
-# must fail: it turns one memory of the bid column to face outwards.
+# The placed level against its floorplan, scan and routing-layer targets. The cases in tests/cases
+# must fail: one turns a memory of the bid column to face outwards, the other cuts a scan chain.
 check-floorplan: check-floorplan-engine check-floorplan-sorter
 check-floorplan-engine: build/engine/3_place.def
 	mkdir -p build/engine/logs
@@ -255,6 +255,9 @@ check-floorplan-engine: build/engine/3_place.def
 	CHECK_BLOCK=engine CHECK_EDIT=tests/cases/engine_macro_facing_out.tcl \
 	  $(OPEN_LAYOUT_TOOL) -no_init -no_splash -exit scripts/check_floorplan.tcl > build/engine/logs/check_bad_case.log 2>&1 || true
 	grep -q "^FAIL macro_orientation" build/engine/logs/check_bad_case.log
+	CHECK_BLOCK=engine CHECK_EDIT=tests/cases/engine_scan_chain_cut.tcl \
+	  $(OPEN_LAYOUT_TOOL) -no_init -no_splash -exit scripts/check_floorplan.tcl > build/engine/logs/check_bad_chain.log 2>&1 || true
+	grep -q "^FAIL scan_chains .* 1 not traced" build/engine/logs/check_bad_chain.log
 check-floorplan-sorter: build/sorter/3_place.def
 	CHECK_BLOCK=sorter $(OPEN_LAYOUT_TOOL) -no_init -no_splash -exit scripts/check_floorplan.tcl
 

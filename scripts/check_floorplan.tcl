@@ -214,7 +214,8 @@ result routing_layers [expr {[lindex [split $signal_layers -] 1] eq $limits}] "s
 # SCAN
 # Each chain from its scan_in port through SI and QN to its scan_out port, in one clock domain.
 # The next link of a chain from a net: an SI pin, a scan gate, or the scan_out port, also behind
-# buffers and inverters that repair put in.
+# buffers and inverters that repair put in. Where a flop's QN also drives logic, the next SI can sit
+# five of them deep (u_ask.u_level1.g_parent.parent_q in the 800 ps engine).
 proc next_link {net port depth} {
   if {[lsearch -exact [lmap b [$net getBTerms] { $b getName }] $port] >= 0} {
     return [list port $net]
@@ -234,7 +235,7 @@ proc next_link {net port depth} {
       lappend buffers [[$inst findITerm Y] getNet]
     }
   }
-  if {$depth < 4} {
+  if {$depth < 6} {
     foreach buffered $buffers {
       set link [next_link $buffered $port [expr {$depth + 1}]]
       if {[lindex $link 0] ne "none"} {
