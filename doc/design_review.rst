@@ -326,8 +326,9 @@ black boxes, so the engine's update register and the entry rest on reasoning, th
        random resets and 300,000 burst cycles stay equal to 1.2 at every port. At each of the
        mixed run's 280,145 issued deletes, 27,068 of them with a report that the floor masks and
        no flop match, the unmasked history gave the 1.2 result. The unchanged RTL under the
-       monitor: no difference from the 1.2 rule in 10,205,688 lookups
-     - open (wording)
+       monitor: no difference from the 1.2 rule in 10,205,688 lookups. The Lookup section now
+       gives that reason
+     - fixed (wording)
    * - R13-8
      - ``report_age`` can't see a report one cycle late. ``issue_op`` keeps its seq and instrument
        in the idle cycle after every issue, so ``issued_deletes[L + 1]`` and

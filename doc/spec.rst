@@ -276,8 +276,11 @@ their results at the registers:
 
 The entry compares the floor by age, not by sequence number. The report that a level ``L`` stage
 makes in cycle ``c`` comes from the operation that was at level 0 in cycle ``c - L``, so it is
-above the floor exactly when that operation entered level 0 after the floor. Since issues are at
-least two cycles apart, this gives the same result as the sequence compare. In the lookup's own
+above the floor exactly when that operation entered level 0 after the floor. At most one
+operation enters level 0 in a cycle, and fewer than 16 issues separate a report's operation from
+the floor, so this gives the same result as the sequence compare; the issue gap keeps the floor out
+of the youngest entry and level 0. The floor never decides a lookup in a reachable state, so this
+compare rests on reasoning and not on the port comparison. In the lookup's own
 cycle only the newest reports' slots are compared. The flop levels and the tables are resolved
 first, and the reports select last. The entry asserts the pipeline facts that this rests on: the
 seq and instrument of every report, the issue gap, and that the event which looks up is the
