@@ -9,9 +9,10 @@ Views
 
 ``make handoff`` writes the hand-off views of both levels of both revisions into
 ``build/handoff/`` (``base/engine``, ``base/sorter``, ``eco/engine``, ``eco/sorter``). The sorter is
-delivered as one hard block; the engine views are included for flat analysis. The views of release
-1.3 are for the 1.25 GHz speed grade: ``clk`` at 800 ps in ``func``, with the same port budgets in
-ns as before. Release 1.2's views, at 853 ps, stay buildable from its commit. Each folder holds:
+delivered as one hard block; the engine views are included for flat analysis. The views that this
+checkout builds are for the 1.25 GHz speed grade: ``clk`` at 800 ps in ``func``, with the same port
+budgets in ns as before. The grade is not yet released (see the README's status); release 1.2's
+views, at 853 ps, are the released ones and stay buildable from its commit. Each folder holds:
 
 .. list-table::
    :header-rows: 1

@@ -112,3 +112,21 @@ engine-rel12,1167e36,engine,release,37.1,,8.6,,0,13120.0,55694,75.2,release-1.2.
 engine-eco-rel12,1167e36,engine_eco,release,37.8,,8.6,,0,13120.0,55694,75.2,release-1.2.rst
 sorter-rel12,1167e36,sorter,release,32.5,,12.6,,0,109504.0,16381,85.0,release-1.2.rst
 sorter-eco-rel12,1167e36,sorter_eco,release,32.5,,12.6,,0,109504.0,16381,85.0,release-1.2.rst
+engine-1.2-at-800,1167e36,engine,sign-off timing at 800 ps,-15.9,,,,,,,,speed-grade.rst
+engine-eco-1.2-at-800,1167e36,engine_eco,sign-off timing at 800 ps,-15.2,,,,,,,,speed-grade.rst
+sorter-1.2-at-800,1167e36,sorter,sign-off timing at 800 ps,-20.5,,12.6,,,,,,speed-grade.rst
+check-flat-1.2-at-800,1167e36,flat,flat check SS and FF,-26.4,-2231.1,8.6,,,,,,speed-grade.rst
+engine-13a,2fd2de8,engine,detailed route,1.1,0.0,9.0,,,12919.2,54799,74.1,speed-grade.rst
+sorter-13a,2fd2de8,sorter,global route (stopped),-42.2,-1785.3,3.8,,,109492.9,16317,84.9,speed-grade.rst
+sorter-13c,2fd2de8+,sorter,global route (stopped),-64.2,-1807.7,8.6,,,109493.4,16376,84.9,speed-grade.rst
+sorter-13d,ae42bf4,sorter,global route (stopped),-28.0,-661.7,10.3,,,109720.6,18198,85.1,speed-grade.rst
+engine-13f,ae42bf4+,engine,sign-off timing,20.8,,8.8,,,13065.1,55622,74.9,speed-grade.rst
+sorter-13f,ae42bf4+,sorter,sign-off timing,9.1,,8.4,,,109682.8,,85.1,speed-grade.rst
+check-flat-13f,ae42bf4+,flat,flat check SS and FF,-18.7,-569.4,8.8,,,,,,speed-grade.rst
+sorter-13g,a4a878e+,sorter,sign-off timing,30.6,,8.1,,,,,85.1,speed-grade.rst
+check-flat-13g,a4a878e+,flat,flat check SS TT FF,20.5,0.0,-14.0,,,,,,speed-grade.rst
+engine-eco-13h,a4a878e+,engine_eco,sign-off timing,18.8,,8.8,,,13065.1,55622,74.9,speed-grade.rst
+sorter-13h,a4a878e+,sorter,sign-off timing,-2.9,,,,,109724.3,,85.1,speed-grade.rst
+sorter-13j,a4a878e+,sorter,sign-off timing,2.3,,10.3,,,109716.0,,85.1,speed-grade.rst
+check-flat-13j,a4a878e+,flat,flat check SS TT FF,18.2,0.0,-2.6,,,,,,speed-grade.rst
+sorter-13k,a4a878e+,sorter,global route (stopped),-123.5,-9393.5,4.5,,,109703.6,,85.1,speed-grade.rst

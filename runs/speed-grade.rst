@@ -1,0 +1,323 @@
+Speed grade 1.25 GHz (release 1.3)
+==================================
+
+The chip's faster grade clocks the core at 800 ps, against 853 ps before. At the same 13 cycles the
+event-to-update latency falls from 11.09 ns to 10.40 ns. Every other limit stays as it was: 25 ps
+of setup and 8 ps of hold uncertainty, 5% OCV, the port budgets in ns (events 340 ps in, updates
+430 ps out, the engine's ports 350 ps), the power goals, and every cycle at the ports. This record
+gives release 1.2's layouts timed at 800 ps, the cause of each class of miss, the RTL and layout
+changes that closed them, and the figures after.
+
+Release 1.2 at 800 ps
+---------------------
+
+We timed release 1.2's routed layouts (a clone of 1167e36 with its release build) with the 800 ps
+limits and SDC, one ``signoff run --only timing`` a level, each in its own folder, and ran the flat
+check (``make check-flat-timing``) on the same extraction. Setup at SS in functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level (run)
+     - Setup WNS (ps)
+     - Failing endpoints
+     - Hold WNS (ps)
+   * - engine (engine-1.2-at-800)
+     - -15.9
+     - 27 of 26,309
+     - not read
+   * - ECO engine (engine-eco-1.2-at-800)
+     - -15.2
+     - 30 of 26,309
+     - not read
+   * - sorter (sorter-1.2-at-800)
+     - -20.5
+     - 30 of 2,655
+     - +12.6
+   * - flat, SS and FF (check-flat-1.2-at-800)
+     - -26.4
+     - 276 and more
+     - +22.9 (SS), +8.6 (FF)
+
+The paths by class come from ``scripts/path_dump.tcl`` (every endpoint under 100 ps of slack at
+SS, from each run's layout and extraction) and ``scripts/path_classes.py --rst``, which generated
+the tables below. The dumps of these runs round slack to 0.1 ps, so a path at -0.04 ps counts as
+met here.
+
+Engine (engine-1.2-at-800):
+
+.. include:: speed-grade/before-engine.rst
+
+Sorter (sorter-1.2-at-800):
+
+.. include:: speed-grade/before-sorter.rst
+
+ECO engine (engine-eco-1.2-at-800):
+
+.. include:: speed-grade/before-engine-eco.rst
+
+Flat (check-flat-1.2-at-800, func at SS):
+
+.. include:: speed-grade/before-flat.rst
+
+Causes:
+
+- Entry lookup (engine): logic depth. The newest move reports were compared with the floor by a
+  5-bit sequence subtraction, then ranked among twelve reports, then ranked against the flop
+  levels and the tables, some 20 gates into the issued register, which release 1.2 already
+  clocked 55 ps late. The next lookup's compares hung on ``issue`` through ``waiting_free``.
+- Entry queue (engine): logic depth. The FIFO's head register took its next value through the
+  pop decision and the count.
+- Lanes (sorter): port budget and hold padding. ``ev*_valid`` reached 130 data registers' enables
+  through four gates, and six hold buffers (about 180 ps at SS) stood on the same path, placed
+  there for the 25 ps of extra input hold that the flow gave the ports.
+- Update lanes (sorter): port budget. ``up*_ready`` reached the east output registers' enables
+  through the pop and head-free logic.
+- Merge (sorter): wire and fanout. A stage's ready crosses a column into the previous stage's
+  load enables.
+- Dispatch (sorter): logic depth, 14 gates from a lane head into the credit counters.
+- Flat: the entry lookup is about 10 ps worse than in the engine alone, and the update outputs
+  60 ps worse than at the top alone, because the flat check takes the port budgets from a register
+  inside an engine, whose clock shares little of the top's tree with the east registers.
+
+The loop was not among the misses. From the node memories' read data it kept +47.5 ps in the base
+(``make loop-paths`` on engine-1.2-at-800, bid level 4) and +20.3 ps in the ECO revision
+(engine-eco-1.2-at-800's path classes).
+
+RTL restructuring
+-----------------
+
+Both restructurings leave every register's value the same in every cycle, so every port is as in
+release 1.2. ``make grade-compare`` (scripts/grade.mk) checks that: the engine of the current RTL
+beside release 1.2's in eight runs of 2,000,000 cycles (mixed, workload, burst and stall traffic,
+zero and random start states, fixed and random core resets), and the sorter beside release 1.2's
+in twelve runs of 400,000 cycles (workload, burst, stall and random traffic, fixed, random and
+dense resets, zero and random starts). Every output is compared in every cycle. Its two bad inputs
+(the loop's compare inverted in the engine, a lane buffer's head taking the input while the second
+entry is held) fail it.
+
+- Entry lookup (commit bf76d39). The floor is compared by age: a report from level L belongs to the
+  operation issued L + 1 cycles earlier, and a delete found in ``issued_deletes[j]`` was issued j
+  cycles earlier, so "younger than the floor" is a few match bits that the floor search makes
+  anyway. The instrument that each level reports next is known a cycle ahead and is compared then.
+  The head and the waiting event each get their floor and older-report matches, and
+  ``waiting_free`` selects at the registers. The FIFO's head and a copy for the lookup take their
+  next values for both pop outcomes. Assertions hold each fact that the equivalence rests on
+  (``report_age``, ``issue_gap``, ``lookup_candidate``, ``lookup_copy``, and the FIFO's copies).
+- Late selects (commit ae42bf4). The lane buffers, merge stages and the engine's update register
+  find each register's next value for every value of their late valid and ready, and the late
+  input selects it beside the registers (the specification's Late selects).
+
+One reviewer with no part in either worked the cases of the design review's rows R13-1 to R13-10
+(issue gap of two, a delete meeting a pending table write, reset in mid-traffic, shift mode, the
+buffers' push, pop and stall cases). R13-1 found that the late selects' candidates, computed by
+continuous assignments of functions that read module signals, would not be evaluated again in a
+simulator that follows IEEE 1800; they are now in ``always_comb`` (commit a4a878e), and
+``make grade-compare`` passed again. R13-8 strengthened ``report_age``.
+
+Layout runs
+-----------
+
+Runs on the working build of main, engine and sorter flow at 8 threads (the layouts repeat
+exactly at 4 threads too), sign-off ``--only timing`` in folders of their own. Figures at SS,
+functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - engine-13a
+     - RTL of 1.2, the flow at 800 ps
+     - sign-off slack passed at every corner, with the 55 ps skew on ``issued``
+   * - sorter-13a, 13b
+     - the flow at 800 ps; then a first lane buffer change
+     - stopped at global route at -42 and -45 ps on ``ev*_valid`` and ``up*_ready`` paths; hold
+       repair took them from -18 to -45 ps
+   * - probes p1 to p4
+     - sorter-13b's global route with 25 and 15 ps of extra input hold, 5 ps, or none
+     - -41.8, +11.0 and +12.2 ps after repair: the extra hold cost the port paths about 50 ps
+   * - sorter-13c, 13d
+     - extra input hold 5 ps, outputs 60 ps tighter; then the late selects with kept candidates
+     - -64 and -28 ps at global route on ``up*_ready`` paths, with 70 to 130 ps of hold buffers
+   * - engine-13f
+     - the restructured entry, no useful skew
+     - sign-off: setup +20.8 ps, hold +8.8 ps
+   * - sorter-13e, 13f
+     - detailed routing allowed from -40 ps at global route
+     - sorter-13f at sign-off: setup +9.1 ps, hold +8.4 ps (-30.3 ps at global route)
+   * - check-flat-13f
+     - flat check on engine-13f and sorter-13f
+     - setup -18.7 ps at SS, 56 endpoints from ``up1_ready``. The flat check's reference register
+       was clocked 40 ps after the top's, because the top's registers were balanced to the middle
+       of the engines' earliest and latest arrival (246 ps), while the engines' 12,550 registers
+       average 291 ps
+   * - sorter-13g, check-flat-13g
+     - the top balanced against the engines' own views, whose latest arrival lies at their mean
+     - sign-off: setup +30.6 ps, hold +8.1 ps; flat: setup +20.5 ps, hold -14.0 ps (SS), -12.9 ps
+       (TT), -11.5 ps (FF) from ``up*_ready``
+   * - engine-eco-13h
+     - the ECO stage on engine-13f
+     - 260 spares, 0 cells added, removed, resized or moved; sign-off: setup +18.8 ps, hold +8.8 ps
+   * - sorter-13h
+     - 30 ps of extra hold on ``up*_ready``
+     - sign-off setup -2.9 ps on ``up0_ready``
+   * - sorter-13j, check-flat-13j
+     - 15 ps of extra hold on ``up*_ready``
+     - sign-off: setup +2.3 ps, hold +10.3 ps; flat: setup +18.2 ps, hold -2.6 ps at FF on one
+       endpoint; the flow's own figure after routing -0.6 ps
+   * - sorter-13k
+     - 15 ps, and the east buffers with ``up*_ready`` selecting last after the valid
+     - stopped at global route at -123.5 ps: every path from ``up*_ready`` is then as short, so
+       hold repair padded the shared trunk
+
+The candidate takes sorter-13g's settings (commit eab6427).
+
+Where the ready inputs' margin goes. At SS the top's registers sit behind about 745 ps of clock
+tree, so the 5% derates on the launch reference and the capturing register take some 75 ps of each
+port path, for which sign-off gives no credit for the common tree. The top-alone reference and the
+top's registers lie within about 15 ps of each other (probe of sorter-13d after global route). In
+flat timing the reference register is inside an engine, and at FF the engines' cell-heavy trees
+are faster against the top's wire-heavy tree, so that register is clocked about 40 ps before the
+east registers. With the 430 ps budget now 53 ps closer to the capturing edge, the ready inputs
+have about 0 ps between setup at the top and hold in flat timing. Closing it needs a shorter top
+tree, or a tree whose corners track the engines', which this release did not try.
+
+After
+-----
+
+Sign-off ``--only timing`` on the candidate's layouts (working build of main, runs engine-13f,
+engine-eco-13h, sorter-13g) and the flat check (check-flat-13g):
+
+Engine (engine-13f):
+
+.. include:: speed-grade/after-engine.rst
+
+ECO engine (engine-eco-13h):
+
+.. include:: speed-grade/after-engine-eco.rst
+
+Sorter (sorter-13g):
+
+.. include:: speed-grade/after-sorter.rst
+
+Flat (check-flat-13g, func at SS; every endpoint under 60 ps):
+
+.. include:: speed-grade/after-flat.rst
+
+Useful skew: none. Release 1.2 clocked the entry's ``issued`` register 55 ps late; with the
+shorter lookup no register is skewed (commit a1ea4d9).
+
+Loop
+----
+
+``make loop-paths`` on sign-off's extraction, worst group of each kind (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Clock
+     - From read data
+     - Compares
+   * - engine-rel12 (base, release 1.2)
+     - 853 ps
+     - +100.5
+     - +100.5
+   * - engine-eco-rel12 (ECO, release 1.2)
+     - 853 ps
+     - +73.3
+     - +80.9
+   * - engine-1.2-at-800 (base)
+     - 800 ps
+     - +47.5 (bid level 4)
+     - +47.5
+   * - engine-eco-1.2-at-800 (ECO)
+     - 800 ps
+     - +20.3 (bid level 3)
+     - +27.9 (bid level 4)
+   * - engine-13f (base, candidate)
+     - 800 ps
+     - +83.8 (ask level 5)
+     - +83.8
+   * - engine-eco-13h (ECO, candidate)
+     - 800 ps
+     - +53.4 (bid level 3)
+     - +58.4 (bid level 3)
+
+No stage of the loop is near zero. The flop levels' compares, which ``make loop-paths`` gives only
+for the rows and tokens, are the engine's worst class at +20.8 ps (engine-13f, level 2's row
+register) and +18.8 ps in the ECO revision.
+
+Mutants
+-------
+
+The engine's mutant draw comes from each expression's text, so the restructured entry brought new
+mutants. On the candidate's RTL the bench catches 25 of 30 (83.3%, at least 85%; run
+engine-13-mut2), where release 1.2 caught 26. Three survivors are release 1.2's. Two are in the new
+lookup: mutant 0 (the waiting event's slot compare against the older reports, bit 2 inverted) and
+mutant 22 (a level's instrument match stuck at 1). Both change the ports. Close copies of them in
+the RTL (the slot bit inverted in both of the waiting event's older-report compares; the instrument
+match forced to 1 at every level and for both candidates, a wider change than the mutant's one
+bit) fail the engine comparison with release 1.2 (``make grade-compare``'s engine bench): the first
+at cycles 15,271 and 1,773 of mixed and workload traffic, the second at 23,010 and 1,353. The bench, the model and the case files are locked for this
+release, so no better test can be added, and the design is not changed to remove a survivor. The
+equivalence proofs with four times the time-out (``patience = 4``, engine-13-mut-p4) decided none.
+The sorter (90% and 90% in control logic, run sorter-13-rtl) and the ECO engine (86.7% and 90%,
+run engine-eco-13-mut) pass their draws.
+
+So the engine misses one target of release 1.2, and release 1.2 stays the released design. The
+candidate's open items are in signoff/pending.
+
+Candidate run
+-------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of a2a1e23, beside the lock, with an empty
+build folder (started 07:00; runs engine-c13, engine-eco-c13, sorter-c13, sorter-eco-c13). The
+layouts equal the working build's (the engine's DEF is identical to engine-13f's). Verdicts::
+
+   SIGNOFF OPEN engine (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS engine_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN sorter (not signed off): 28 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS sorter_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The engine draws 42.6 mW at 800 ps (42.6 mW in the ECO revision), against 41.9 mW at 853 ps in
+release 1.2 and the goal of 72 mW; static drop is 0.29%. The sorter draws 259.7 mW (259.9 mW in the
+ECO revision; goal 440 mW) with 0.70% of static drop. Setup and hold at the top are +30.6 and
++8.1 ps in both revisions, the same as sorter-13g. The ECO engine took 260 spares with 0 cells added,
+removed, resized or moved. The sorter's level check is open only because it reads the engine's open
+run.
+
+The project's checks ran after the sign-off in the same run, on both revisions:
+
+- scan shift: 11 engine chains and 65 top chains shift, longest 1,247 flops (limit 1,300);
+- four-state: 0 unknown samples at RTL and in the synthesized netlists;
+- targets: SLVT 23.1% of the engine and 22.7% of the sorter with its engines (at most 32%),
+  starting utilization 62.7% (63.9% with spares), channels 11.88 um;
+- gate-compare (against release 1.1, which equals 1.2 at the ports): 8 runs equal, the bad inputs
+  fail; bad inputs of the other checks fail;
+- ECO cells: 0 added, removed, resized or moved at both levels, 260 spares taken;
+- flat timing: fails. Base: setup +20.5 ps, hold -14.0 ps (SS), -12.9 ps (TT), -11.5 ps (FF).
+  ECO: setup +14.5 ps, hold -15.6, -12.9 and -10.3 ps. Both from ``up*_ready``, as in
+  check-flat-13g.
+
+``make signoff`` therefore exited 2, after 9,720 s. The run was not a ``--release`` run, because
+two items are open; its record runs renewed runs/signoff.csv. ``make grade-compare`` joined the
+project's checks after this run (commit 54905ab), and its own run on a4a878e passed; the RTL has
+not changed since.
+
+CI (.ci/run on a clean clone of 4a7907e with an empty HOME) exited 0 in 2,631 s. Its first run, on
+a2a1e23, failed the floorplan check's scan item alone: one chain's next scan input stood five
+buffers behind a flop that also drives logic, one deeper than the check followed. The check now
+follows six, and a cut chain is its bad input (commit 4a7907e).
+
+What stays open
+---------------
+
+- The engine's mutant score (83.3% against 85%), with two survivors in the restructured lookup
+  that the locked bench does not reach.
+- Flat hold from the ready inputs, -11.5 to -14.0 ps. The next attempt would shorten the top's
+  clock tree or make its corners track the engines'.
+- R13-5 (shift mode) and the engine's update register rest on reasoning and the comparison, not on
+  a netlist scan run of the new copy registers beyond ``make checks``' scan check.
