@@ -145,6 +145,7 @@ build/engine/abstract/engine.lef: build/engine/stamps/abstract
 	$(call layout,engine,flow/lib/abstract.tcl,build/engine/logs/abstract_fast.log,FLOW_CORNER=fast)
 	$(call layout,engine,flow/lib/abstract.tcl,build/engine/logs/abstract_typical.log,FLOW_CORNER=typical)
 build/engine/abstract/engine_%.lib: build/engine/abstract/engine.lef ;
+build/engine/abstract/engine_%.arrival: build/engine/abstract/engine.lef ;
 
 # Written constraints for the chip, one file a mode (flow/lib/mode_sdc.tcl)
 build/engine/stamps/modes: build/engine/6_final.odb flow/engine/setup.tcl flow/lib/mode_sdc.tcl constraints/engine.sdc $(FLOW_LIB) FORCE
@@ -178,7 +179,17 @@ build/sorter/stamps/3_place: build/sorter/2_grid.odb flow/sorter/setup.tcl flow/
 build/sorter/3_place.odb: build/sorter/stamps/3_place
 	$(call layout,sorter,flow/sorter/place.tcl,build/sorter/logs/3_place.log)
 
-build/sorter/stamps/4_clock: build/sorter/3_place.odb build/engine/abstract/engine_slow.lib build/engine/abstract/engine_fast.lib flow/sorter/setup.tcl flow/sorter/clock.tcl constraints/sorter.sdc $(FLOW_LIB) FORCE
+# The clock tree stage reads copies of the engine's views whose latest clock arrival is the engine's
+# register mean plus CTS_VIEW_OFFSET ps (flow/lib/cts_view.py), so that the tree clocks the top's
+# registers with the mean of the engines' registers, where flat timing takes the port budgets from.
+# The offset is where the tree builder lands the top's registers at that mean: with +18 ps they came
+# 8.5 ps after it at SS and 0.0 ps at FF (run sorter-14a, 4_clock.balance.txt), where the engine's
+# own views put them 38 and 23 ps after it.
+CTS_VIEW_OFFSET := 18
+build/sorter/cts/engine_%.lib: build/engine/abstract/engine_%.lib build/engine/abstract/engine_%.arrival flow/lib/cts_view.py
+	mkdir -p build/sorter/cts
+	$(PYTHON) flow/lib/cts_view.py $< build/engine/abstract/engine_$*.arrival $@ $(CTS_VIEW_OFFSET)
+build/sorter/stamps/4_clock: build/sorter/3_place.odb build/sorter/cts/engine_slow.lib build/sorter/cts/engine_fast.lib build/engine/abstract/engine_slow.arrival build/engine/abstract/engine_fast.arrival flow/sorter/setup.tcl flow/sorter/clock.tcl flow/lib/balance.tcl constraints/sorter.sdc $(FLOW_LIB) FORCE
 	$(call stamp)
 build/sorter/4_clock.odb: build/sorter/stamps/4_clock
 	$(call layout,sorter,flow/sorter/clock.tcl,build/sorter/logs/4_clock.log)

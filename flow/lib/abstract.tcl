@@ -15,6 +15,11 @@ read_spef $build/$abstract_source.spef
 
 # Timing of one corner a session, and the LEF once
 write_timing_model -library_name ${block}_$corner $build/abstract/${block}_$corner.lib
+# The registers' mean clock arrival behind the clock port, which the top's clock tree stage balances
+# its own registers against (flow/lib/cts_view.py)
+set channel [open $build/abstract/${block}_$corner.arrival w]
+puts $channel [format "clk %.2f" [mean_clock_arrival clk]]
+close $channel
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/abstract/$block.lef
 }

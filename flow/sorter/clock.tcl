@@ -1,9 +1,16 @@
 source flow/lib/common.tcl
 source flow/$block/setup.tcl
+source flow/lib/balance.tcl
 # The engines' views state their earliest and latest internal clock arrival, and the tree builder
-# balances the top's registers against the latest. Without useful skew inside the engine the latest
-# lies at the mean of the engine's registers (about 291 ps at SS, 12,550 registers from 102 to
-# 321 ps in run engine-13f), which is also where flat timing takes the port budgets from.
+# balances the top's registers against the latest. Flat timing takes the port budgets from the mean
+# of all registers, nearly all inside the engines, and the top alone from its own registers; with the
+# top's registers at the engines' latest (run sorter-13g: 28 ps after their mean at SS, 19 ps at FF),
+# the ready inputs met hold at the top and missed it flat. This stage reads copies of the views whose
+# latest arrival lies at the engines' register mean, with the offset that lands the tree there
+# (Makefile: CTS_VIEW_OFFSET), and reports where the top's registers came to lie.
+proc extra_libs {corner} {
+  return [lmap name $::hard_blocks { string cat $::build/cts/${name}_$corner.lib }]
+}
 read_kit_corners
 read_db $build/3_place.odb
 read_constraints func
@@ -37,5 +44,6 @@ estimate_parasitics -placement
 # The engines' registers count with the latency behind their clock pins.
 report_clock_skew -include_internal_latency > $build/reports/4_clock.skew.txt
 report_clock_latency -include_internal_latency > $build/reports/4_clock.latency.txt
+puts "clock: top registers minus engine registers, ps: [report_block_balance $build/reports/4_clock.balance.txt clk {slow fast}]"
 report_stage 4_clock
 save_stage 4_clock
