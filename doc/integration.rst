@@ -101,11 +101,11 @@ Clocks
 Setup is signed off at SS, 0.63 V, 100 C with 5% OCV and 25 ps of uncertainty; hold at SS and
 FF with 8 ps. The block contains its own clock trees. The chip delivers ``clk`` at the south pin
 with no further balancing; the port budgets below count from the mean clock arrival at the
-block's port registers. From commit 62acb55 the top's tree clocks the top's registers with the
-middle of the engines' registers rather than after nearly all of them (runs/flat-hold-attempt.rst),
-so the mean over the top's registers and the mean over every register, the engines' included,
-lie within 4 ps of each other (561.8 against 565.6 ps at SS, 327.5 against 324.3 ps at FF, flat
-timing on the flow's own extraction of sorter-r12), and the budgets hold against either.
+block's port registers. The top's tree clocks the top's registers at the mean of the engines'
+registers (the speed grade record, section Flat hold at the ready inputs), so the mean over the
+top's registers and the mean over every register, the engines' included, lie within 4 ps of each
+other (573.6 against 573.7 ps at SS, 326.6 against 330.0 ps at FF, flat timing on sign-off's
+extraction of sorter-14a), and the budgets hold against either.
 
 Port budgets
 ------------

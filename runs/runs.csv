@@ -130,3 +130,6 @@ sorter-13h,a4a878e+,sorter,sign-off timing,-2.9,,,,,109724.3,,85.1,speed-grade.r
 sorter-13j,a4a878e+,sorter,sign-off timing,2.3,,10.3,,,109716.0,,85.1,speed-grade.rst
 check-flat-13j,a4a878e+,flat,flat check SS TT FF,18.2,0.0,-2.6,,,,,,speed-grade.rst
 sorter-13k,a4a878e+,sorter,global route (stopped),-123.5,-9393.5,4.5,,,109703.6,,85.1,speed-grade.rst
+sorter-14a,6c321a9,sorter,sign-off timing,27.2,,11.6,,,109713.9,,85.1,speed-grade.rst
+check-flat-14a,6c321a9,flat,flat check SS TT FF,20.5,0.0,8.8,,,,,,speed-grade.rst
+check-flat-14a-eco,6c321a9,flat,flat check SS TT FF (ECO engine),14.5,0.0,8.8,,,,,,speed-grade.rst

@@ -171,6 +171,11 @@ functional mode.
      - 15 ps, and the east buffers with ``up*_ready`` selecting last after the valid
      - stopped at global route at -123.5 ps: every path from ``up*_ready`` is then as short, so
        hold repair padded the shared trunk
+   * - sorter-14a, check-flat-14a
+     - 5 ps of extra hold as in 13g; the top's tree balanced at the engines' register mean
+       (next section)
+     - sign-off: setup +27.2 ps, hold +11.6 ps; flat: setup +20.5 ps, hold +8.8 ps (inside an
+       engine); ``up*_ready`` hold +28.6 ps at SS and +18.4 ps at FF
 
 The candidate takes sorter-13g's settings (commit eab6427).
 
@@ -183,6 +188,95 @@ are faster against the top's wire-heavy tree, so that register is clocked about 
 east registers. With the 430 ps budget now 53 ps closer to the capturing edge, the ready inputs
 have about 0 ps between setup at the top and hold in flat timing. Closing it needs a shorter top
 tree, or a tree whose corners track the engines', which this release did not try.
+
+Flat hold at the ready inputs
+-----------------------------
+
+The paragraph above was wrong on one point. We measured the clock arrival of every register in
+flat timing (the middle of early and late, as the port budgets take it) on sorter-13g with
+engine-13f's parasitics, grouped by level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers (sorter-13g)
+     - SS (ps)
+     - FF (ps)
+   * - the top's 1,064
+     - 614.8
+     - 363.9
+   * - the east output buffers (130)
+     - 622.0
+     - 369.4
+   * - the engines' 74,916 (mean of the six)
+     - 587.3
+     - 344.9
+
+The top's registers were 28 ps after the engines' mean at SS and 19 ps at FF, not at it. The tree
+builder balances the top's registers against the latest arrival that the engine's views state, and
+that is the engine's latest register, 26 ps after its mean: the registers behind the engine's clock
+pin span 41 ps at SS, with the mean 245 ps and the latest 271 ps behind the pin. The top alone times
+the ready inputs from its own registers' mean, and flat timing from the engines', so the ready
+inputs met hold at the top and missed it flat by 11.5 to 14.0 ps. Run sorter-13f had balanced against the middle of the
+engine's earliest and latest arrival and landed 22 ps before the engines' mean, which failed setup
+flat on the same inputs.
+
+The fix is in the top's clock tree stage (commit 6c321a9). The engine's view step now also writes
+its registers' mean clock arrival at each corner (241.0 ps at SS, 136.4 ps at FF behind an ideal
+edge), and the stage reads copies of the engine's views whose latest-arrival tables are moved so
+that their zero-slew entry is that mean plus 18 ps. The tree builder's landing does not follow the
+target one for one, since the padding it adds comes in whole buffers of about 20 ps at SS, so the
+offset was set by measuring where the top's registers came to lie after the tree: with the engine's
+own views 38 ps after the engines' mean at SS and 23 ps at FF, with +10 ps 16.5 and 13.2 ps, with
++18 ps 8.9 and 0.3 ps (trial trees on sorter-13g's placement). The stage reports the figure in
+``4_clock.balance.txt``, from placement parasitics and the engine's mean behind an ideal edge. In
+sorter-14a it gives::
+
+   corner     top_ps    pins_ps  blocks_ps top_minus_ps
+   slow        579.9      330.4      571.5        8.5
+   fast        331.7      195.2      331.7        0.0
+
+Flat timing on sorter-14a with engine-13f's parasitics then puts the top's registers at 573.6 ps
+against 573.7 ps for all registers at SS, and 326.6 against 330.0 ps at FF, so the stage's figure
+reads 8.6 ps late at SS and 3.4 ps at FF. The top and flat timing now take the port budgets from
+nearly the same place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Top alone, setup / hold (ps)
+     - Flat, ``up*_ready`` hold SS / FF (ps)
+     - Flat, ``up*_ready`` setup SS (ps)
+     - Flat check, setup / hold (ps)
+   * - sorter-13g, check-flat-13g
+     - +30.6 / +8.1
+     - -14.0 / -11.5
+     - over +20
+     - +20.5 / -14.0
+   * - sorter-14a, check-flat-14a
+     - +27.2 / +11.6
+     - +28.6 / +18.4
+     - +23.7
+     - +20.5 / +8.8
+
+Sign-off ``--only timing`` of sorter-14a::
+
+   figures: period_ns=0.8 setup_slack_ns=0.027169 hold_slack_ns=0.011603 timed_endpoints=5627 exceptions=12 excepted_endpoints=176 max_delays_ns=5.3
+   SIGNOFF PARTIAL sorter (not signed off): 8 passed; not run: lock, design, bench, ...
+
+The flat check (``make check-flat-timing`` on engine-13f and sorter-14a, and on engine-eco-13h
+and sorter-14a for the ECO revision)::
+
+   PASS func   SS  setup_wns_ps      20.5 setup_tns_ps         0.0 hold_wns_ps      21.3 hold_tns_ps         0.0
+   PASS func   TT  setup_wns_ps     115.7 setup_tns_ps         0.0 hold_wns_ps      14.7 hold_tns_ps         0.0
+   PASS func   FF  setup_wns_ps     158.9 setup_tns_ps         0.0 hold_wns_ps       8.8 hold_tns_ps         0.0
+   ECO revision, func SS: setup 14.5, hold 21.3; FF: setup 159.6, hold 8.8; shift passes in both
+
+The worst flat hold (+8.8 ps at FF) is now inside an engine, from ``u_entry.presence[750]`` to
+``presence[946]``, as in the engine alone. The other port classes keep their margin flat: the event
+inputs +63.6 / +34.3 ps of hold (SS / FF) and +30.2 ps of setup, the update outputs +83.6 / +33.4 ps
+of hold and +71.5 ps of setup.
 
 After
 -----
