@@ -568,6 +568,38 @@ taking 30.8 s of simulator time. The survivors:
      - Survives, for the reason of the placing report above: at level 5 an add always finds its
        position empty, so the swap is never taken in the design either. Reasoned, not proved.
 
+Engine bench
+~~~~~~~~~~~~
+
+The speed grade's entry lookup (runs/speed-grade.rst) brought two mutants into the engine's draw
+that the sorter bench does not reach: bit 2 of the waiting event's slot inverted in its compare with
+the older move reports, and a level's instrument match stuck at 1. Both change the ports. The
+sorter bench, the model and the case files stay as in release 1.2 for the grade, so the answer is a
+second bench, ``tests/engine_bench/engine_tb.sv``, listed as an extra bench in the engine's sign-off
+configuration.
+
+It drives one engine alone (``+test=lookup``, ``probe`` and ``churn``, four runs of about 1 s) and
+compares every update with the reference model, one queue a book. The traffic aims at the lookup's
+matches: several books of one side that use the same slot numbers, deletes of deep slots right
+after another book adds that slot, moves of the slot (or of the slot with one bit changed) just
+before a deep delete, a delete that arrives three cycles after a move and waits a cycle, rejected
+events among them, full books, stretches of ``up_ready`` back-pressure and a core reset in
+mid-traffic. Every phase ends by emptying its books. It also checks the credits, that ``up_data``
+holds while ``up_ready`` is low, the outputs during the reset sweep, and the six counters over the
+ring.
+
+In run engine-14-mut (``signoff run signoff/engine.toml --only mutants -j 4``, on the RTL of
+6c321a9 with this bench) the draw caught 27 of 30 (90%) and 18 of 20 in control logic (90%). The
+bench catches the slot mutant in ``+test=probe +seed=3`` and the instrument mutant in ``+test=lookup
++seed=2``. A copy of the lookup with the slot bit inverted by hand, built without the RTL's
+assertions, failed all four runs (``BENCH FAIL: 21 errors``, the first an unexpected bid update at
+cycle 703). The three survivors are the full flag, the placing report's level bit and the level 2
+floor compare against a level 4 report (now in ``sorter_pkg``'s subtraction), for the reasons the
+table above gives. None of the three was proved for this draw.
+
+An extra bench does not count at ``--release``. There the engine's draw is the sorter bench's alone,
+25 of 30 (83.3%, at least 85%), so the grade misses that release bar.
+
 ECO engine draw
 ~~~~~~~~~~~~~~~
 

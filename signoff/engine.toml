@@ -88,3 +88,11 @@ scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_ring_reset.release_stages"]
 reason = "the ring reset is asserted asynchronously and released through its own synchronizer"
+
+# ENGINE BENCH
+# Drives one engine alone, for the lookup's matches by slot and instrument across books of one side
+[[extra_bench]]
+top = "engine_tb"
+files = ["model/book_model.sv", "tests/engine_bench/engine_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=lookup +seed=1", "+test=lookup +seed=2", "+test=probe +seed=3", "+test=churn +seed=4"]
