@@ -47,19 +47,19 @@ sorter,bench_latency_cycles,13
 sorter,bench_latency_spread_cycles,0
 sorter,bench_workload_end_ns,6816
 sorter,bench_workload_start_ns,2496
-sorter,cell_area_um2,1349.93
+sorter,cell_area_um2,1359.45
 sorter,core_area_um2,128898
 sorter,die_area_um2,130607
 sorter,excepted_endpoints,176
 sorter,exceptions,12
-sorter,hold_slack_ns,0.008073
+sorter,hold_slack_ns,0.011603
 sorter,max_delays_ns,5.3
 sorter,period_ns,0.8
-sorter,power_mw,259.738
-sorter,setup_slack_ns,0.03064
+sorter,power_mw,259.689
+sorter,setup_slack_ns,0.027169
 sorter,synth_cells,6485
 sorter,timed_endpoints,5627
-sorter,wire_length_um,160234
+sorter,wire_length_um,160683
 sorter_eco,bench_burst_ops_per_100_cycles,50
 sorter_eco,bench_cycles,9498
 sorter_eco,bench_lane_accept_pct,100
@@ -67,17 +67,17 @@ sorter_eco,bench_latency_cycles,13
 sorter_eco,bench_latency_spread_cycles,0
 sorter_eco,bench_workload_end_ns,6816
 sorter_eco,bench_workload_start_ns,2496
-sorter_eco,cell_area_um2,1349.93
+sorter_eco,cell_area_um2,1359.45
 sorter_eco,core_area_um2,128898
 sorter_eco,die_area_um2,130607
 sorter_eco,eco_top_cells,0
 sorter_eco,excepted_endpoints,176
 sorter_eco,exceptions,12
-sorter_eco,hold_slack_ns,0.008073
+sorter_eco,hold_slack_ns,0.011603
 sorter_eco,max_delays_ns,5.3
 sorter_eco,period_ns,0.8
-sorter_eco,power_mw,259.858
-sorter_eco,setup_slack_ns,0.03064
+sorter_eco,power_mw,259.809
+sorter_eco,setup_slack_ns,0.027169
 sorter_eco,synth_cells,6485
 sorter_eco,timed_endpoints,5627
-sorter_eco,wire_length_um,160234
+sorter_eco,wire_length_um,160683

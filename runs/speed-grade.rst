@@ -361,57 +361,89 @@ equivalence proofs with four times the time-out (``patience = 4``, engine-13-mut
 The sorter (90% and 90% in control logic, run sorter-13-rtl) and the ECO engine (86.7% and 90%,
 run engine-eco-13-mut) pass their draws.
 
-So the engine misses one target of release 1.2, and release 1.2 stays the released design. The
-candidate's open items are in signoff/pending.
+The rule for a survivor is a better test, so we added one beside the locked bench: the engine bench
+(the verification notes, section Engine bench), which drives one engine alone with traffic aimed at
+the lookup's matches by slot and instrument. With it the draw catches 27 of 30 (90%) and 18 of 20
+in control logic (run engine-14-mut), survivor 0 in ``+test=probe +seed=3`` and survivor 22 in
+``+test=lookup +seed=2``. It is an extra bench of the engine's sign-off configuration, which a
+``--release`` run does not count. At a release the engine's draw stays at the sorter bench's 25 of
+30, so the grade misses that bar, and release 1.2 stays the released design.
 
 Candidate run
 -------------
 
-``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of a2a1e23, beside the lock, with an empty
-build folder (started 07:00; runs engine-c13, engine-eco-c13, sorter-c13, sorter-eco-c13). The
-layouts equal the working build's (the engine's DEF is identical to engine-13f's). Verdicts::
+``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of 48e55fa, beside the lock, with an empty
+build folder (runs engine-c14, engine-eco-c14, sorter-c14, sorter-eco-c14). The layouts equal the
+working build's: engine-13f's engine and sorter-14a's top. Verdicts::
 
-   SIGNOFF OPEN engine (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS engine_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-   SIGNOFF OPEN sorter (not signed off): 28 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS sorter: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
    SIGNOFF PASS sorter_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-The engine draws 42.6 mW at 800 ps (42.6 mW in the ECO revision), against 41.9 mW at 853 ps in
-release 1.2 and the goal of 72 mW; static drop is 0.29%. The sorter draws 259.7 mW (259.9 mW in the
-ECO revision; goal 440 mW) with 0.70% of static drop. Setup and hold at the top are +30.6 and
-+8.1 ps in both revisions, the same as sorter-13g. The ECO engine took 260 spares with 0 cells added,
-removed, resized or moved. The sorter's level check is open only because it reads the engine's open
-run.
+.. list-table::
+   :header-rows: 1
 
-The project's checks ran after the sign-off in the same run, on both revisions:
+   * - Level
+     - Setup / hold (ps)
+     - Power (mW)
+     - Static drop
+     - Mutants, all / control
+   * - engine
+     - +20.8 / +8.8
+     - 42.6
+     - 0.29%
+     - 90% / 90% (with the engine bench)
+   * - engine_eco
+     - +18.8 / +8.8
+     - 42.6
+     - 0.29%
+     - 86.7% / 90%
+   * - sorter
+     - +27.2 / +11.6
+     - 259.7
+     - 0.62%
+     - 90% / 90%
+   * - sorter_eco
+     - +27.2 / +11.6
+     - 259.8
+     - 0.62%
+     - 90% / 80%
+
+The ECO engine took 260 spares with 0 cells added, removed, resized or moved. The project's checks
+ran after the sign-off in the same run, on both revisions, and passed:
 
 - scan shift: 11 engine chains and 65 top chains shift, longest 1,247 flops (limit 1,300);
 - four-state: 0 unknown samples at RTL and in the synthesized netlists;
 - targets: SLVT 23.1% of the engine and 22.7% of the sorter with its engines (at most 32%),
-  starting utilization 62.7% (63.9% with spares), channels 11.88 um;
-- gate-compare (against release 1.1, which equals 1.2 at the ports): 8 runs equal, the bad inputs
-  fail; bad inputs of the other checks fail;
+  starting utilization 62.3% (63.4% with spares), channels 11.88 um;
+- gate-compare against release 1.1 and grade-compare against release 1.2: every run equal, the
+  bad inputs fail; the other checks' bad inputs fail;
 - ECO cells: 0 added, removed, resized or moved at both levels, 260 spares taken;
-- flat timing: fails. Base: setup +20.5 ps, hold -14.0 ps (SS), -12.9 ps (TT), -11.5 ps (FF).
-  ECO: setup +14.5 ps, hold -15.6, -12.9 and -10.3 ps. Both from ``up*_ready``, as in
-  check-flat-13g.
+- flat timing, base: setup +20.5 ps (SS), hold +21.3 ps (SS), +14.7 ps (TT), +8.8 ps (FF); ECO
+  revision: setup +14.5 ps, hold +21.3, +14.7 and +8.8 ps. Shift mode passes in both.
 
-``make signoff`` therefore exited 2, after 9,720 s. The run was not a ``--release`` run, because
-two items are open; its record runs renewed runs/signoff.csv. ``make grade-compare`` joined the
-project's checks after this run (commit 54905ab), and its own run on a4a878e passed; the RTL has
-not changed since.
+``make signoff`` exited 0 after 9,477 s, and the record runs renewed runs/signoff.csv. The run was
+not a ``--release`` run: a release run counts no extra bench, so the engine's draw would stand at
+the sorter bench's 25 of 30 and fail its bar. ``signoff`` refuses ``--release`` with ``--only``, so
+no partial release run was made.
 
-CI (.ci/run on a clean clone of 4a7907e with an empty HOME) exited 0 in 2,631 s. Its first run, on
-a2a1e23, failed the floorplan check's scan item alone: one chain's next scan input stood five
-buffers behind a flop that also drives logic, one deeper than the check followed. The check now
-follows six, and a cut chain is its bad input (commit 4a7907e).
+The first candidate, a2a1e23 (runs engine-c13 to sorter-eco-c13, 9,720 s), gave the same engine
+layouts and figures. Its top had the tree of sorter-13g (setup +30.6 ps, hold +8.1 ps), its engine
+was open on mutants (25 of 30, before the engine bench) and the top on the level check that reads
+the engine's run, and its flat check failed hold from ``up*_ready`` (-14.0 ps at SS in the base,
+-15.6 ps in the ECO revision).
 
 What stays open
 ---------------
 
-- The engine's mutant score (83.3% against 85%), with two survivors in the restructured lookup
-  that the locked bench does not reach.
-- Flat hold from the ready inputs, -11.5 to -14.0 ps. The next attempt would shorten the top's
-  clock tree or make its corners track the engines'.
+- The release bar on the engine's mutants: at ``--release`` only the sorter bench counts, and it
+  catches 25 of 30 of the restructured engine's mutants (83.3%, at least 85%). A release of the
+  grade needs directed cases for the lookup's two mutants in the sorter bench's case files, which
+  stay as in release 1.2 for this grade, or the engine bench accepted in the release's bench.
+- Survivors 6, 10 and 24 of the engine's draw are reasoned unreachable, not proved.
+- The top's tree lands its registers at the engines' mean through a calibrated offset (18 ps). A
+  change of the top's placement or of the engine can move the landing by 10 ps or more; the clock
+  stage reports it (``4_clock.balance.txt``) and the flat check judges it.
 - R13-5 (shift mode) and the engine's update register rest on reasoning and the comparison, not on
   a netlist scan run of the new copy registers beyond ``make checks``' scan check.
