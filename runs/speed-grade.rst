@@ -428,6 +428,8 @@ not a ``--release`` run: a release run counts no extra bench, so the engine's dr
 the sorter bench's 25 of 30 and fail its bar. ``signoff`` refuses ``--release`` with ``--only``, so
 no partial release run was made.
 
+CI (.ci/run on a clean clone of b80c06f with an empty HOME) exited 0 in 2,440 s.
+
 The first candidate, a2a1e23 (runs engine-c13 to sorter-eco-c13, 9,720 s), gave the same engine
 layouts and figures. Its top had the tree of sorter-13g (setup +30.6 ps, hold +8.1 ps), its engine
 was open on mutants (25 of 30, before the engine bench) and the top on the level check that reads
