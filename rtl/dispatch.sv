@@ -4,6 +4,7 @@ module dispatch import sorter_pkg::*; #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
   input  logic [1:0] head_valid,
   input  logic [1:0][WORD_BITS-1:0] head_word,
   input  logic [1:0] second_valid,
@@ -217,8 +218,16 @@ module dispatch import sorter_pkg::*; #(
   end
 
   // CHECKS
+  // Test mode leaves any state in the registers until the core reset that follows it, so the checks
+  // rest from the cycle in which test_mode rises until that reset.
+  logic test_seen;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    test_seen <= rst_n && (test_seen || test_mode);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !test_mode && !test_seen) begin
       for (int p = 0; p < PIPELINES; p++) begin
         assert (credits[p] <= CREDITS);
       end

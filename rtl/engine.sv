@@ -147,6 +147,7 @@ module engine import sorter_pkg::*; (
   update_fifo u_bid_updates (
     .clk(clk),
     .rst_n(core_reset_n),
+    .test_mode(test_mode),
     .push(bid_update_valid),
     .push_update(bid_update),
     .pop(grant_bid),
@@ -158,6 +159,7 @@ module engine import sorter_pkg::*; (
   update_fifo u_ask_updates (
     .clk(clk),
     .rst_n(core_reset_n),
+    .test_mode(test_mode),
     .push(ask_update_valid),
     .push_update(ask_update),
     .pop(grant_ask),

@@ -4,6 +4,7 @@ module event_fifo #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
   input  logic [1:0] push_valid,              // [0] older
   input  logic [1:0][WIDTH-1:0] push_data,
   input  logic pop,                           // head leaves at this edge
@@ -94,10 +95,18 @@ module event_fifo #(
     end
   end
 
+  // Test mode leaves any state in the registers until the core reset that follows it, so the checks
+  // rest from the cycle in which test_mode rises until that reset.
+  logic test_seen;
+
+  always_ff @(posedge clk) begin
+    test_seen <= rst_n && (test_seen || test_mode);
+  end
+
   // The sender holds one credit for each free entry, so the queue never overflows.
-  assert property (@(posedge clk) disable iff (!rst_n) count_next <= 4'(DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) head_stored == (count != 4'd0));
-  assert property (@(posedge clk) disable iff (!rst_n) lookup_stored == head_stored && (!head_stored || lookup_copy == head_copy));
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode || test_seen) count_next <= 4'(DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode || test_seen) pop |-> head_valid);
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode || test_seen) head_stored == (count != 4'd0));
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode || test_seen) lookup_stored == head_stored && (!head_stored || lookup_copy == head_copy));
 
 endmodule

@@ -244,8 +244,16 @@ module flop_level import sorter_pkg::*; #(
   end
 
   // CHECKS
+  // Test mode leaves any state in the registers until the core reset that follows it, so the checks
+  // rest from the cycle in which test_mode rises until that reset.
+  logic test_seen;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    test_seen <= rst_n && (test_seen || test_mode);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !test_mode && !test_seen) begin
       assert (!found || (chosen.slot == op_in.slot && chosen.free != SIZE));
       assert (!(pull_phase && stage_write));
       assert (!pull_valid_in || pull_phase);

@@ -4,6 +4,7 @@ module heap_entry import sorter_pkg::*; #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
   input  engine_event_t [1:0] push_event,
   output logic credit,
   input  logic [2:0] update_free,
@@ -142,10 +143,18 @@ module heap_entry import sorter_pkg::*; #(
     end
   end
 
+  // Test mode leaves any state in the registers until the core reset that follows it, so the checks
+  // rest from the cycle in which test_mode rises until that reset.
+  logic test_seen;
+
+  always_ff @(posedge clk) begin
+    test_seen <= rst_n && (test_seen || test_mode);
+  end
+
   // EVENT QUEUE
   // The engine sends this pipeline only the events of its own side.
-  assert property (@(posedge clk) disable iff (!rst_n) push_event[0].valid |-> push_event[0].side == SIDE);
-  assert property (@(posedge clk) disable iff (!rst_n) push_event[1].valid |-> push_event[1].side == SIDE);
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode || test_seen) push_event[0].valid |-> push_event[0].side == SIDE);
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode || test_seen) push_event[1].valid |-> push_event[1].side == SIDE);
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
@@ -163,6 +172,7 @@ module heap_entry import sorter_pkg::*; #(
   ) u_queue (
     .clk,
     .rst_n,
+    .test_mode,
     .push_valid,
     .push_data,
     .pop,
@@ -420,22 +430,22 @@ module heap_entry import sorter_pkg::*; #(
   end
 
   // Every accepted delete's slot stands somewhere that the lookup sees.
-  assert property (@(posedge clk) disable iff (!rst_n) issue && waiting.op == OP_DELETE |-> resolved);
+  assert property (@(posedge clk) disable iff (!rst_n || test_mode || test_seen) issue && waiting.op == OP_DELETE |-> resolved);
 
   // The history places reports and the floor by their age. That holds while every report of level L comes
   // from the operation at level 0 L + 1 cycles earlier, issues are at least two cycles apart, and the
   // waiting event is the candidate that waiting_free chose.
   for (genvar report = 0; report < LEVELS * STAGE_REPORTS; report++) begin : g_report
-    report_age: assert property (@(posedge clk) disable iff (!rst_n)
+    report_age: assert property (@(posedge clk) disable iff (!rst_n || test_mode || test_seen)
       reports_q[report].valid |-> $past(issue_op.valid, report / STAGE_REPORTS + 1)
                                   && reports_q[report].seq == issued_deletes[report / STAGE_REPORTS + 1].seq
                                   && reports_q[report].instrument == issued_deletes[report / STAGE_REPORTS + 1].instrument);
   end
 
-  issue_gap: assert property (@(posedge clk) disable iff (!rst_n) issue |-> !issue_op.valid);
-  lookup_candidate: assert property (@(posedge clk) disable iff (!rst_n)
+  issue_gap: assert property (@(posedge clk) disable iff (!rst_n || test_mode || test_seen) issue |-> !issue_op.valid);
+  lookup_candidate: assert property (@(posedge clk) disable iff (!rst_n || test_mode || test_seen)
     waiting_valid |-> waiting == ($past(waiting_free) ? $past(head) : $past(waiting)));
-  lookup_copy: assert property (@(posedge clk) disable iff (!rst_n)
+  lookup_copy: assert property (@(posedge clk) disable iff (!rst_n || test_mode || test_seen)
     waiting_valid |-> lookup_copy_instrument == waiting.instrument && lookup_copy_slot == waiting.slot);
 
   // ISSUE

@@ -35,6 +35,7 @@ module heap_pipeline import sorter_pkg::*; #(
   heap_entry #(.SIDE(SIDE)) u_entry (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .push_event(push_event),
     .credit(credit),
     .update_free(update_free),

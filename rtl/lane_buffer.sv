@@ -4,6 +4,7 @@ module lane_buffer #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
   input  logic enable,                            // accept nothing while low
   input  logic in_valid,
   output logic in_ready,
@@ -86,8 +87,16 @@ module lane_buffer #(
   end
 
   // CHECKS
+  // Test mode leaves any state in the registers until the core reset that follows it, so the checks
+  // rest from the cycle in which test_mode rises until that reset.
+  logic test_seen;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    test_seen <= rst_n && (test_seen || test_mode);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !test_mode && !test_seen) begin
       assert (!(push && second_valid));
     end
   end

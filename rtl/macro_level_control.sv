@@ -5,6 +5,7 @@ module macro_level_control import sorter_pkg::*; #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
   input  heap_op_t op_in,                                     // operation at this level
   output heap_op_t op_out,                                    // operation register toward the next level
   input  move_report_t [LEVELS*STAGE_REPORTS-1:0] reports_q,
@@ -239,8 +240,16 @@ module macro_level_control import sorter_pkg::*; #(
   end
 
   // CHECKS
+  // Test mode leaves any state in the registers until the core reset that follows it, so the checks
+  // rest from the cycle in which test_mode rises until that reset.
+  logic test_seen;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    test_seen <= rst_n && (test_seen || test_mode);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !test_mode && !test_seen) begin
       assert (!found || (chosen.slot == op_in.slot && chosen.free != SIZE));
       assert (!pull_valid_in || pending_q);
       assert (!(clear_q && set_q));

@@ -1,10 +1,11 @@
-// One column of an update merge chain: a two-entry buffer shared by the chain and this column's engine.
+// One column of an update merge chain: a four-entry buffer shared by the chain and this column's engine.
 module merge_stage import sorter_pkg::*; #(
   parameter int ENGINE = 0,
   localparam int WORD_BITS = FIELD_INSTRUMENT_LSB + 7
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
   input  logic chain_valid,
   output logic chain_ready,
   input  logic [WORD_BITS-1:0] chain_word,
@@ -37,12 +38,17 @@ module merge_stage import sorter_pkg::*; #(
   end
 
   // BUFFER
-  logic second_valid;
-  logic [WORD_BITS-1:0] second_word;
+  // Four entries, the head in out_word. Entries leave in the order in which they came, and the chain's
+  // update goes first when both push in one cycle.
+  localparam int DEPTH = 4;
+
+  logic [DEPTH-1:1][WORD_BITS-1:0] queue_word;    // entries behind the head, oldest first
+  logic [DEPTH-1:1] queue_valid;
   logic chain_push;
   logic engine_push;
   logic pop;
   logic engine_turn;
+  logic test_seen;
 
   assign chain_push = chain_valid && chain_ready;
   assign engine_push = engine_valid && engine_ready;
@@ -52,53 +58,68 @@ module merge_stage import sorter_pkg::*; #(
   // out_ready is the next stage's registered ready, which arrives from a column away late in the
   // cycle, so every register's next value is found for both of its values and it selects last. The
   // candidates are kept, so that synthesis leaves the select beside the registers.
-  // With room for one update, an input known to be waiting gets it, and two waiting inputs take
-  // turns. Otherwise the chain keeps it while it streams, and the engine gets it when neither pushed.
+  // Both inputs are ready while at most two entries are held after the edge, so two pushes in the
+  // next cycle always find room, whether or not the head leaves. An update therefore waits only
+  // behind another update that reached the stage in the same cycle, or behind a stalled output. With
+  // three entries held one input is ready: an input known to be waiting gets it, two waiting inputs
+  // take turns, and otherwise the chain keeps it while it streams.
   typedef struct packed {
     logic out_valid;
-    logic second_valid;
+    logic [DEPTH-1:1] queue_valid;
     logic chain_ready;
     logic engine_ready;
     logic engine_turn;
     logic [WORD_BITS-1:0] out_word;
-    logic [WORD_BITS-1:0] second_word;
+    logic [DEPTH-1:1][WORD_BITS-1:0] queue_word;
   } state_t;
 
   function automatic state_t next_state(input logic ready_out);
     logic pop_case;
-    logic [1:0] kept;                             // entries that stay after this edge
-    logic [1:0] held;                             // entries after this edge
+    logic [2:0] kept;                             // entries that stay after this edge
+    logic [2:0] held;                             // entries after this edge
+    logic [DEPTH-1:0][WORD_BITS-1:0] word;        // entries in order, the head first
+    logic [DEPTH-1:0][WORD_BITS-1:0] shifted;     // the entries that stay, moved to the front
     logic [WORD_BITS-1:0] first_push_word;        // the chain goes first when both push
     logic chain_waiting;
     logic engine_waiting;
     state_t next;
     pop_case = out_valid && ready_out;
-    kept = pop_case ? 2'(second_valid) : 2'(out_valid) + 2'(second_valid);
-    held = kept + 2'(chain_push) + 2'(engine_push);
+    kept = 3'(out_valid) + 3'(queue_valid[1]) + 3'(queue_valid[2]) + 3'(queue_valid[3]) - 3'(pop_case);
+    held = kept + 3'(chain_push) + 3'(engine_push);
     first_push_word = chain_push ? chain_word : engine_word;
     chain_waiting = chain_valid && !chain_push;
     engine_waiting = engine_valid && !engine_push;
 
-    next.out_word = out_word;
-    next.second_word = second_word;
-    if (kept == 2'd0) begin
-      next.out_word = first_push_word;
-    end else if (pop_case) begin
-      next.out_word = second_word;
+    word[0] = out_word;
+    for (int index = 1; index < DEPTH; index++) begin
+      word[index] = queue_word[index];
     end
-    if (kept == 2'd0) begin
-      next.second_word = engine_word;
-    end else if (kept == 2'd1) begin
-      next.second_word = first_push_word;
+    shifted[DEPTH-1] = queue_word[DEPTH-1];
+    for (int index = 0; index < DEPTH - 1; index++) begin
+      shifted[index] = pop_case ? word[index + 1] : word[index];
     end
+    // The first push lands at index kept and the second, the engine's, behind it.
+    for (int index = 0; index < DEPTH; index++) begin
+      if (3'(index) == kept) begin
+        shifted[index] = first_push_word;
+      end else if (3'(index) == kept + 3'd1) begin
+        shifted[index] = engine_word;
+      end
+    end
+    next.out_word = shifted[0];
+    for (int index = 1; index < DEPTH; index++) begin
+      next.queue_word[index] = shifted[index];
+      next.queue_valid[index] = held > 3'(index);
+    end
+    next.out_valid = held != 3'd0;
 
     next.chain_ready = 1'b0;
     next.engine_ready = 1'b0;
     next.engine_turn = engine_turn;
-    if (held == 2'd0) begin
+    if (held <= 3'd2) begin
       next.chain_ready = 1'b1;
       next.engine_ready = 1'b1;
-    end else if (held == 2'd1) begin
+    end else if (held == 3'd3) begin
       if (chain_waiting && engine_waiting) begin
         next.chain_ready = !engine_turn;
         next.engine_turn = !engine_turn;
@@ -107,8 +128,6 @@ module merge_stage import sorter_pkg::*; #(
       end
       next.engine_ready = !next.chain_ready;
     end
-    next.out_valid = held != 2'd0;
-    next.second_valid = held == 2'd2;
     return next;
   endfunction
 
@@ -126,19 +145,19 @@ module merge_stage import sorter_pkg::*; #(
 
   always_ff @(posedge clk) begin
     out_word <= next.out_word;
-    second_word <= next.second_word;
+    queue_word <= next.queue_word;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      second_valid <= 1'b0;
+      queue_valid <= '0;
       chain_ready <= 1'b0;
       engine_ready <= 1'b0;
       engine_turn <= 1'b0;
     end else begin
       out_valid <= next.out_valid;
-      second_valid <= next.second_valid;
+      queue_valid <= next.queue_valid;
       chain_ready <= next.chain_ready;
       engine_ready <= next.engine_ready;
       engine_turn <= next.engine_turn;
@@ -146,9 +165,17 @@ module merge_stage import sorter_pkg::*; #(
   end
 
   // CHECKS
+  // Test mode leaves any state in the registers until the core reset that follows it, so the checks
+  // rest from the cycle in which test_mode rises until that reset.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (3'(pop ? 2'(second_valid) : 2'(out_valid) + 2'(second_valid)) + 3'(chain_push) + 3'(engine_push) <= 3'd2);
+    test_seen <= rst_n && (test_seen || test_mode);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !test_mode && !test_seen) begin
+      assert (4'(out_valid) + 4'(queue_valid[1]) + 4'(queue_valid[2]) + 4'(queue_valid[3]) - 4'(pop)
+              + 4'(chain_push) + 4'(engine_push) <= 4'(DEPTH));
+      assert (queue_valid[1] >= queue_valid[2] && queue_valid[2] >= queue_valid[3] && out_valid >= queue_valid[1]);
     end
   end
 

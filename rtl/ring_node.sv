@@ -131,7 +131,8 @@ module ring_node import sorter_pkg::*; #(
 
   // REQUEST
   // The request registers change only when no request is in progress, so the core side samples
-  // them while they are stable.
+  // them while they are stable. A request is dropped while the core is not ready: after a core reset
+  // the core side takes no request until it has seen request low, so one cut by the reset ends here.
   always_ff @(posedge ring_clk) begin
     if (start_read || start_write) begin
       request_write <= start_write;
@@ -144,7 +145,7 @@ module ring_node import sorter_pkg::*; #(
       request <= 1'b0;
     end else if (start_read || start_write) begin
       request <= 1'b1;
-    end else if (acknowledge_sync) begin
+    end else if (acknowledge_sync || !ready_sync) begin
       request <= 1'b0;
     end
   end

@@ -84,6 +84,7 @@ module sorter import sorter_pkg::*; (
     lane_buffer #(.WIDTH(WORD_BITS)) u_buffer (
       .clk(clk),
       .rst_n(core_reset_n),
+      .test_mode(test_mode),
       .enable(init_done),
       .in_valid(lane_valid[l]),
       .in_ready(lane_ready[l]),
@@ -109,6 +110,7 @@ module sorter import sorter_pkg::*; (
   dispatch u_dispatch (
     .clk(clk),
     .rst_n(core_reset_n),
+    .test_mode(test_mode),
     .head_valid(head_valid),
     .head_word(head_word),
     .second_valid(second_valid),
@@ -330,6 +332,7 @@ module sorter import sorter_pkg::*; (
       merge_stage #(.ENGINE(r * COLUMNS + c)) u_merge (
         .clk(clk),
         .rst_n(core_reset_n),
+        .test_mode(test_mode),
         .chain_valid(chain_valid[r][c]),
         .chain_ready(chain_ready[r][c]),
         .chain_word(chain_word[r][c]),
@@ -354,6 +357,7 @@ module sorter import sorter_pkg::*; (
     lane_buffer #(.WIDTH(WORD_BITS)) u_buffer (
       .clk(clk),
       .rst_n(core_reset_n),
+      .test_mode(test_mode),
       .enable(1'b1),
       .in_valid(chain_valid[r][COLUMNS]),
       .in_ready(chain_ready[r][COLUMNS]),

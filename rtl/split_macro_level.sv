@@ -43,6 +43,7 @@ module split_macro_level import sorter_pkg::*; #(
   macro_level_control #(.SIDE(SIDE), .LEVEL(LEVEL)) u_control (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .op_in(op_in),
     .op_out(op_out),
     .reports_q(reports_q),

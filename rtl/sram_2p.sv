@@ -36,9 +36,17 @@ module sram_2p #(
     .gated_clk(write_clk)
   );
 
+  // Test mode leaves any state in the registers until the core reset that follows it, so the checks
+  // rest from the cycle in which test_mode rises until that reset.
+  logic test_seen;
+
+  always_ff @(posedge clk) begin
+    test_seen <= rst_n && (test_seen || test_mode);
+  end
+
   // An access at an edge that its port's gate blocks would be lost.
-  read_clocked: assert property (@(posedge clk) disable iff (!rst_n) !(read_enable === 1'b1 && read_clock_enable !== 1'b1 && test_mode !== 1'b1));
-  write_clocked: assert property (@(posedge clk) disable iff (!rst_n) !(write_enable === 1'b1 && write_clock_enable !== 1'b1 && test_mode !== 1'b1));
+  read_clocked: assert property (@(posedge clk) disable iff (!rst_n || test_mode || test_seen) !(read_enable === 1'b1 && read_clock_enable !== 1'b1));
+  write_clocked: assert property (@(posedge clk) disable iff (!rst_n || test_mode || test_seen) !(write_enable === 1'b1 && write_clock_enable !== 1'b1));
 
   // MACRO
   if (WORDS == 64 && BITS == 64) begin : g_64x64

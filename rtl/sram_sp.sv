@@ -29,12 +29,20 @@ module sram_sp #(
     .gated_clk(macro_clk)
   );
 
+  // Test mode leaves any state in the registers until the core reset that follows it, so the checks
+  // rest from the cycle in which test_mode rises until that reset.
+  logic test_seen;
+
+  always_ff @(posedge clk) begin
+    test_seen <= rst_n && (test_seen || test_mode);
+  end
+
   // An access at an edge that the gate blocks would be lost.
-  access_clocked: assert property (@(posedge clk) disable iff (!rst_n) !(enable === 1'b1 && clock_enable !== 1'b1 && test_mode !== 1'b1));
+  access_clocked: assert property (@(posedge clk) disable iff (!rst_n || test_mode || test_seen) !(enable === 1'b1 && clock_enable !== 1'b1));
 
   // The macro has one port, so a read and a write in one cycle is a schedule fault. The start state
   // before reset is arbitrary, so the check waits for reset.
-  read_write_exclusive: assert property (@(posedge clk) disable iff (!rst_n) !(read === 1'b1 && write === 1'b1));
+  read_write_exclusive: assert property (@(posedge clk) disable iff (!rst_n || test_mode || test_seen) !(read === 1'b1 && write === 1'b1));
 
   // MACRO
   if (WORDS == 64 && BITS == 28) begin : g_64x28

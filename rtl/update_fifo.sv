@@ -2,6 +2,7 @@
 module update_fifo import sorter_pkg::*; (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
   input  logic push,
   input  engine_update_t push_update,
   input  logic pop,                            // the head is taken in this cycle
@@ -49,7 +50,15 @@ module update_fifo import sorter_pkg::*; (
     end
   end
 
+  // Test mode leaves any state in the registers until the core reset that follows it, so the checks
+  // rest from the cycle in which test_mode rises until that reset.
+  logic test_seen;
+
+  always_ff @(posedge clk) begin
+    test_seen <= rst_n && (test_seen || test_mode);
+  end
+
   // The entry issues only while every operation in flight has a free entry waiting for it.
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(store && !release_entry && free == 3'd0));
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n || test_mode || test_seen) !(store && !release_entry && free == 3'd0));
 
 endmodule

@@ -91,8 +91,13 @@ reason = "the engines' joint init_done, the ring request and its acknowledge pas
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.request_address", "u_ring.request_write", "u_ring.u_bridge.response_data"]
+from = ["u_ring.request_address", "u_ring.request_write"]
 reason = "held from the request until the acknowledge, and taken only after the synchronized handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_bridge.response_data"]
+reason = "loaded at the edge that raises the acknowledge and held until the request falls, across a core reset too, since after a core reset the bridge takes no request until it has seen the request low; taken only at the synchronized acknowledge"
 
 [[crossing]]
 scheme = "reset"
