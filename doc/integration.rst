@@ -140,8 +140,8 @@ Resets
 Both resets are asynchronous and active low. The chip holds ``rst_n`` low for at least four
 ``clk`` cycles and ``ring_rst_n`` for at least four ``ring_clk`` cycles, with the clocks running.
 After ``rst_n`` rises, the block sweeps its memories and raises ``ev*_ready`` within 300 cycles.
-The ring controller starts its first frame at the fourth ``ring_clk`` edge after ``ring_rst_n``
-rises or later.
+The ring controller starts its first frame at the fifth ``ring_clk`` edge after ``ring_rst_n``
+rises or later, since the rise can reach the top's ring node one edge late.
 
 Test
 ----
@@ -156,7 +156,8 @@ low in functional use and the timing views show no scan path at the functional p
 
 ``test_mode`` also turns on every clock gate, the memories' gates included, so the memories are
 clocked in every shift and capture cycle. Shift leaves scan data in the registers and memories:
-assert ``rst_n`` after test mode and wait for ``init_done`` (the sweep) before sending events.
+assert ``rst_n`` and ``ring_rst_n`` after test mode and wait for ``init_done`` (the sweep) before
+sending events.
 
 Power
 -----

@@ -2,7 +2,7 @@ Sorter interface
 ================
 
 This is what the sorter shows at its ports and registers. A testbench can be written from it
-and from the heap rules of the specification (doc/spec.rst, sections Heap and Order).
+and from the heap rules of the specification (sections Heap and Order).
 
 Ports
 -----
@@ -92,8 +92,9 @@ theirs through an AND gate with a reset synchronizer beside their edge, so they 
      - scan chains; chain 64 is the ring chain on ``ring_clk``
 
 Both lanes of each direction use valid and ready: a word is transferred at a rising edge of
-``clk`` where both are high. ``ev*_data`` is sampled only with ``ev*_valid`` high. ``up*_data`` holds
-its value while ``up*_valid`` is high and ``up*_ready`` low.
+``clk`` where both are high. ``ev*_data`` is sampled only with ``ev*_valid`` high. A source may
+lower ``ev*_valid`` or change ``ev*_data`` before its word is transferred. ``up*_valid`` stays high,
+and ``up*_data`` holds its value, until the word is transferred.
 
 Event word
 ----------
@@ -104,7 +105,7 @@ Event word
    * - Bits
      - Field
    * - 14:0
-     - price offset
+     - price offset, unsigned
    * - 15
      - implied (1) or outright (0)
    * - 21:16
@@ -207,6 +208,11 @@ one engine) applies one event every two cycles. Without contention an update is 
 cycles after the event that caused it: at the 13th rising edge after the edge that transferred the
 event, with ``up*_ready`` high. This holds for every engine and side.
 
+An event that reaches its pipeline less than two cycles after the pipeline's previous issue waits
+until two cycles after it, and one that reaches it three cycles after waits one cycle more. Each
+cycle of waiting adds one to its latency. Otherwise an update is delayed only by another update of
+its row due in the same cycle, or by a low ``up*_ready``.
+
 Register ring
 -------------
 
@@ -245,13 +251,17 @@ The field therefore leaves the ring as it entered. An engine tested alone is add
   node starts a write request and sets done. Otherwise it sets busy. Every register is a counter
   that a write clears, so bytes 1 and 2 of a write are not used and pass unchanged.
 
-The read buffer holds the data of one register, and a core reset empties it. A later read of that register returns the data of
-its last completed request. A counter clear and an event in the same cycle leave the counter at
-zero.
+The read buffer holds the data of one register, and a core reset empties it. A later read of that
+register returns the data of its last completed read request, even after a write to it. A counter
+clear and an event in the same cycle leave the counter at zero.
 
 A request crosses into the ``clk`` domain by a four-phase request and acknowledge handshake. Its
 register number and data are held in registers of the ring node that are not reset and do not
 change while a request is in progress.
+
+At the rated clocks a request completes before the next frame can reach its node, so the first
+repeat of a read frame answers done. The node starts a new request from a frame whose command byte
+reaches it six or more ``ring_clk`` cycles after that of the frame that started the one before.
 
 .. list-table::
    :header-rows: 1
@@ -313,10 +323,17 @@ Both resets may be asserted at any time, alone or together, and are released ind
   256 cycles; ``ev*_ready`` rises at most 300 cycles after ``rst_n`` rises. Updates and events in
   flight at the reset are lost, and no update is sent for the books that the reset empties.
 - While ``rst_n`` is low or the sweep runs, ring reads and writes of any node answer busy.
-- While ``ring_rst_n`` is low, ``ring_out_valid`` is low. Frames in the ring are lost. A request in
-  progress completes on the core side or is never seen there. The controller restarts its frames
-  after the reset, and its first frame must start at the fourth rising edge of ``ring_clk`` after
-  ``ring_rst_n`` rises or later; an earlier frame gets no answer.
-- Ring accesses turn busy two to three ``ring_clk`` cycles after ``rst_n`` falls, once the core's
-  state has crossed into the ring domain. A core reset during a request can make that access run
-  twice on the core side, which is harmless for counter reads and clears.
+- From the first rising edge of ``ring_clk`` after ``ring_rst_n`` falls, and while it stays low,
+  ``ring_out_valid`` is low. Frames in the ring are lost. A request in progress completes on the
+  core side or is never seen there. The controller restarts its frames after the reset. Its first
+  frame must start at the fifth rising edge of ``ring_clk`` after ``ring_rst_n`` rises or later,
+  because the rise can reach the top's node one edge late, and the node then needs an idle cycle
+  before a frame. An earlier frame can get no answer.
+- Ring accesses turn busy two to three ``ring_clk`` cycles after ``rst_n`` falls, counted to the
+  edge at which byte 1 of the frame reaches the node, once the core's state has crossed into the
+  ring domain.
+- A request in progress at a core reset is completed from what the core side did before the reset,
+  or dropped. After a core reset the core side takes no request until it has seen the ring side's
+  request low, and the ring side drops its request while the core is not ready (in reset and
+  through the sweep). A dropped clear is harmless, because the core reset clears every counter. A
+  read then answers busy until it is started again, or done with a value that its counter held.

@@ -8,7 +8,7 @@ of two 64-bit lanes at the east edge whenever the best level of a book changes. 
 built in ASAP7 and runs at 1.25 GHz (800 ps), the chip's faster speed grade.
 
 The ports, formats, registers and the outcome of every request are given in the interface
-specification (doc/interface.rst). This document gives the structure, the heap rules, the
+specification. This document gives the structure, the heap rules, the
 cycle schedule, the clocking, the resets and the floorplan.
 
 Partitions
@@ -358,9 +358,12 @@ East merge
 
 Updates leave each engine into one of two merge chains, registered once at each column. The top
 row feeds lane 0 and the bottom row lane 1, so every book's updates leave in order on one lane.
-Every merge stage is a two-entry elastic buffer with a registered ready. When both the chain and
-the stage's own engine hold an update, the stage alternates between them. The east output
-register drives ``up*_data``.
+Every merge stage is a four-entry buffer with a registered ready. Both inputs are ready while at
+most two entries are held after the edge, and the chain's update goes first when both push in one
+cycle. With three held one input is ready: a waiting input gets it, two waiting inputs take turns,
+and otherwise the chain keeps it while it streams. An update therefore waits only behind another
+update of its row due in the same cycle, or behind a stalled output. The east output register
+drives ``up*_data``.
 
 Late selects
 ~~~~~~~~~~~~
@@ -370,7 +373,7 @@ budget), and each merge stage's ``out_ready`` comes from the next column. The la
 merge stages therefore find the next value of every register for each value of these inputs, and
 the inputs select among the candidates beside the registers. The engine's update register is built
 the same way for ``up_ready``. Every register takes exactly the value that the enabled loads above
-give it, in every cycle, so nothing changes at the ports (``make grade-compare``).
+give it, in every cycle.
 
 Latency
 ~~~~~~~
@@ -463,11 +466,13 @@ The table read comes from the entry's registers and its issue choice, which are 
 Where the gate blocks an edge, the macro keeps its read data, as it does at an edge with its chip
 enable off. Every access is made at an edge that its gate passes, so the gated engine is the same
 cycle by cycle as release 1.1's at every port and register. Each wrapper asserts this: a read or
-write in a cycle whose gate is off (outside reset and with ``test_mode`` low) is an error.
+write in a cycle whose gate is off (outside reset) is an error.
 
 In ``test_mode`` every gate is on, so scan patterns do not reach the gates' enable logic. It is
 tested by function alone. Shift leaves scan data in the registers and memories, so a core reset
-must follow test mode before any event is sent; its sweep then empties the memories.
+and a ring reset must follow test mode before any event or frame is sent. The core reset's sweep
+then empties the memories. The design's checks rest from the cycle in which ``test_mode`` rises
+until the next core reset.
 
 Each gate stands beside its macro's clock pin. The clock tree is built without the gates; each then
 joins the register tree on the net that feeds the leaf driver nearest its macro, in the place of
@@ -479,10 +484,6 @@ ICGx8DC in SLVT (about 32 ps), since the node memories launch the loop and the p
 into them keep over 40 ps. After the clock tree the node memories' pins arrive 6 to 11 ps before
 their levels' write-data registers, where release 1.1's buffered pins arrived 20 ps after them (runs
 engine-12j and engine-rel11).
-
-The entry's issued register ends the lookup's tracking path, some 22 gates deep, and the paths that
-start there keep over 500 ps. It is clocked two buffers (about 55 ps at SS) after its leaf, which
-the layout adds after the clock tree.
 
 Floorplan
 ---------

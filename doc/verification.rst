@@ -68,11 +68,14 @@ Checks made in every run:
 - a node decides on a frame when byte 1 reaches it. From the third rising edge of ``ring_clk``
   after ``rst_n`` falls until 256 ``clk`` cycles after it rises (the sweep), that decision must be
   busy; a read answered earlier may still bring the value from before the reset;
-- ``ring_out_valid`` is low while ``ring_rst_n`` is low.
+- from the first rising edge of ``ring_clk`` after ``ring_rst_n`` falls, and while it stays low,
+  ``ring_out_valid`` is low.
 
 The ring controller of the bench starts its first frame after a ring reset at the fourth rising
-edge of ``ring_clk`` after ``ring_rst_n`` rises (interface specification, Resets), and exactly at
-that edge when an access is waiting, which is the access in the first cycle after the reset.
+edge of ``ring_clk`` after ``ring_rst_n`` rises, and exactly at that edge when an access is waiting,
+which is the access in the first cycle after the reset. That is one edge earlier than the interface
+specification allows (Resets). In the RTL the release reaches every node's synchronizer at the same
+edge, so such a frame is answered there, and the bench checks that it is.
 
 Every run begins with both resets high. They fall together at time zero, before the first edge of
 either clock, so the reset synchronizers are asserted at once from any start state, and each reset
