@@ -33,6 +33,7 @@ include eco/sorter_eco.mk
 include scripts/loop.mk
 include scripts/grade.mk
 include tests/long.mk
+include tests/repairs.mk
 
 # SOURCES
 # The memories' behavioural models are read and kept as black boxes.
@@ -354,7 +355,8 @@ signoff: build/engine/6_final.gds build/sorter/6_final.gds build/engine_eco/6_fi
 # CI
 # Sign-off's quick groups, the flow at full size through detailed routing at every level (the engine
 # to its views, which the top needs), the early checks on each placed level, the routed-level checks,
-# equivalence and the floorplan check. Every step runs; the first failure sets the exit code.
+# equivalence, the floorplan check and the directed simulations of the RTL repairs. Every step runs;
+# the first failure sets the exit code.
 CI_OUT := build/signoff-ci
 # The top's mutants and coverage are drawn over every module, the engine's too.
 ci-signoff:
@@ -368,7 +370,7 @@ ci-route: route-check-engine route-check-sorter
 ci-equivalence: equivalence-engine equivalence-sorter
 ci:
 	start=$$(date +%s); failed=0; \
-	for target in ci-signoff ci-flow ci-early ci-route equivalence-engine equivalence-sorter check-floorplan; do \
+	for target in ci-signoff ci-flow ci-early ci-route equivalence-engine equivalence-sorter check-floorplan check-test-mode check-ring-reset; do \
 	  if $(MAKE) --no-print-directory $$target; then continue; fi; \
 	  if grep -q "^$$target " signoff/pending; then \
 	    echo "$$target failed, a listed miss: $$(grep "^$$target " signoff/pending)"; \

@@ -24,7 +24,7 @@ FLAT_CORNERS := SS TT FF
 
 # Every check runs, whatever the others give; the bad inputs come last, as they use the flat timing
 # inputs and the engine's table.
-CHECK_TARGETS ?= check-scan check-fourstate check-flat-timing check-targets gate-compare grade-compare check-bad-cases
+CHECK_TARGETS ?= check-scan check-fourstate check-flat-timing check-targets gate-compare grade-compare check-test-mode check-ring-reset check-bad-cases
 .PHONY: checks checks-eco check-eco-cells $(CHECK_TARGETS)
 checks:
 	failed=0; \
