@@ -76,7 +76,8 @@
       "tests/cases/full_book.txt",
       "tests/cases/tracking.txt",
       "tests/cases/tie_rule.txt",
-      "tests/cases/eco_survivors.txt"
+      "tests/cases/eco_survivors.txt",
+      "tests/cases/dr11_back_to_back_latency.txt"
     ],
     "timescale": "1ns/1ps",
     "plusargs": [
