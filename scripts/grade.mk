@@ -1,13 +1,23 @@
 # SPEED GRADE, RELEASE 1.3
-# The RTL restructured for the 800 ps clock must keep every cycle at the ports of release 1.2
-# (GRADE_EARLIER). The engine and the sorter of the current RTL are each built beside that release's,
-# taken from the history with its modules and package renamed, and every output is compared in every
-# cycle. The RTL is copied once at the start, so that all builds of one run see the same files while
-# the working tree changes. Each compare must fail on a bad input, a copy of the RTL with one edit, run
-# with the RTL's assertions off: for the engine loop-check's inverted child compare, for the sorter a
-# lane buffer whose head takes the input word in place of the second entry.
+# The RTL restructured for the 800 ps clock (the engine's entry lookup and update register, the top's
+# lane buffers and merge stages) must keep every cycle at the ports of release 1.2 (GRADE_EARLIER).
+# The engine and the sorter of the current RTL are each built beside an earlier copy, taken from that
+# release's history with its modules and package renamed, and every output port is compared in every
+# cycle under random traffic, stalls and resets. The earlier copies are 1.2's RTL except for the files
+# whose behaviour the later repair (GRADE_REPAIR) changed on purpose. ring_bridge.sv and ring_node.sv
+# differ from 1.2's only by that repair, so both copies take them from the current RTL, and the target
+# stops if they no longer equal the repair's. The earlier sorter's merge_stage.sv is replaced by
+# tests/loop/merge_reference.sv, a behavioural model of the repaired four-entry stage, so the merge
+# stages are checked against that model and not against 1.2's two-entry stage. The RTL is copied once
+# at the start, so that all builds of one run see the same files while the working tree changes.
+# Each compare must fail on a bad input, a copy of the RTL with one edit, run with the RTL's assertions
+# off: for the engine loop-check's inverted child compare, for the sorter a lane buffer whose head
+# takes the input word in place of the second entry, and a merge stage that makes both inputs ready
+# only while at most one entry is held after the edge, as the two-entry stage did.
 GRADE := build/grade
 GRADE_EARLIER ?= 1167e36
+GRADE_REPAIR ?= a32beb2
+GRADE_REFERENCE := tests/loop/merge_reference.sv
 GRADE_RTL := $(GRADE)/rtl
 GRADE_SUMMARY := $(GRADE)/summary.log
 GRADE_FAILURES := $(GRADE)/failures
@@ -32,15 +42,31 @@ GRADE_SORTER_RUNS ?= workload/1/zeros/fixed workload/2/random/random burst/3/zer
 GRADE_SORTER_FILES = $(notdir $(shell $(LOOP_PYTHON_FILES) < designs/sorter.json))
 GRADE_SORTER_EARLIER_FILES = $(notdir $(shell git show $(GRADE_EARLIER):designs/sorter.json | $(LOOP_PYTHON_FILES)))
 
+# $(call grade_modules,design) lists the modules and package of a design at GRADE_EARLIER, for sed.
+grade_modules = for file in $$(git show $(GRADE_EARLIER):designs/$(1).json | $(LOOP_PYTHON_FILES)); do git show $(GRADE_EARLIER):$$file; done \
+  | sed -n -E 's/^\s*(module|package)\s+([A-Za-z0-9_]+).*/\2/p' | paste -sd'|'
+
 # $(call grade_earlier_sorter,folder) copies the sorter's files at GRADE_EARLIER, renamed as loop_earlier
 # renames the engine's.
 define grade_earlier_sorter
-	files=$$(git show $(GRADE_EARLIER):designs/sorter.json | $(LOOP_PYTHON_FILES)); \
-	modules=$$(for file in $$files; do git show $(GRADE_EARLIER):$$file; done \
-	  | sed -n -E 's/^\s*(module|package)\s+([A-Za-z0-9_]+).*/\2/p' | paste -sd'|'); \
-	for file in $$files; do \
+	modules=$$($(call grade_modules,sorter)); \
+	for file in $$(git show $(GRADE_EARLIER):designs/sorter.json | $(LOOP_PYTHON_FILES)); do \
 	  git show $(GRADE_EARLIER):$$file | sed -E "s/\b($$modules)\b/\1_old/g" > $(1)/$$(basename $$file); \
 	done
+endef
+
+# $(call grade_substitute,folder,design) puts the current RTL's ring files into an earlier copy, and for
+# the sorter the merge stage's model, renamed as the rest of that copy.
+define grade_substitute
+	modules=$$($(call grade_modules,$(2))); \
+	for file in ring_bridge.sv ring_node.sv; do \
+	  git show $(GRADE_REPAIR):rtl/$$file | cmp -s - $(GRADE_RTL)/$$file \
+	    || { echo "FAIL rtl/$$file differs from $(GRADE_REPAIR), so its place in the earlier $(2) must be reviewed"; exit 1; }; \
+	  sed -E "s/\b($$modules)\b/\1_old/g" $(GRADE_RTL)/$$file > $(1)/$$file; \
+	done; \
+	if [ $(2) = sorter ]; then \
+	  sed -E "s/\bmerge_reference\b/merge_stage/g; s/\b($$modules)\b/\1_old/g" $(GRADE_REFERENCE) > $(1)/merge_stage.sv; \
+	fi
 endef
 
 # $(call grade_sorter_bench,current rtl folder,object folder,log)
@@ -125,10 +151,12 @@ grade-compare:
 	done | paste -sd' '); \
 	{ echo "grade-compare: current RTL against $(GRADE_EARLIER)"; \
 	  echo "current RTL: $$(git rev-parse --short HEAD), changed in the working tree: $${changed:-none}"; \
+	  echo "earlier side: $(GRADE_EARLIER), with rtl/ring_bridge.sv and rtl/ring_node.sv of $(GRADE_REPAIR) and the sorter's merge_stage from $(GRADE_REFERENCE)"; \
 	  echo "engine: $(GRADE_ENGINE_CYCLES) cycles a run, sorter: $(GRADE_SORTER_CYCLES) cycles a run"; } | tee $(GRADE_SUMMARY)
 
 	$(call grade_step,engine build)
 	$(call loop_earlier,$(GRADE_EARLIER),$(GRADE_ENGINE)/earlier)
+	$(call grade_substitute,$(GRADE_ENGINE)/earlier,engine)
 	$(call loop_bench,$(GRADE_RTL),$(GRADE_ENGINE)/obj,$(GRADE_ENGINE)/build.log,$(GRADE_ENGINE)/earlier,$(GRADE_EARLIER))
 	rm -f $(GRADE_ENGINE)/obj/*.gch
 	$(grade_step_done)
@@ -146,6 +174,7 @@ grade-compare:
 
 	$(call grade_step,sorter build)
 	$(call grade_earlier_sorter,$(GRADE_SORTER)/earlier)
+	$(call grade_substitute,$(GRADE_SORTER)/earlier,sorter)
 	$(call grade_sorter_bench,$(GRADE_RTL),$(GRADE_SORTER)/obj,$(GRADE_SORTER)/build.log)
 	rm -f $(GRADE_SORTER)/obj/*.gch
 	$(grade_step_done)
@@ -158,8 +187,16 @@ grade-compare:
 	$(grade_step_done)
 	$(call loop_run,$(GRADE_SORTER)/bad/obj,1,0 +assertions_off +traffic=stall,$(GRADE_BAD_CYCLES),$(GRADE_SORTER)/bad/compare.log) || true
 	$(call grade_bad_result,head_takes_input,$(GRADE_SORTER)/bad,lane_buffer.sv)
+
+	$(call grade_step,merge bad input)
+	$(call grade_bad_copy,$(GRADE_SORTER)/bad_merge,merge_stage.sv,-e "s/held <= 3'd2/held <= 3'd1/" -e "s/held == 3'd3/held == 3'd2/")
+	[ $$(diff $(GRADE_RTL)/merge_stage.sv $(GRADE_SORTER)/bad_merge/rtl/merge_stage.sv | grep -c "^>") = 2 ]
+	$(call grade_sorter_bench,$(GRADE_SORTER)/bad_merge/rtl,$(GRADE_SORTER)/bad_merge/obj,$(GRADE_SORTER)/bad_merge/build.log)
+	$(grade_step_done)
+	$(call loop_run,$(GRADE_SORTER)/bad_merge/obj,1,0 +assertions_off +traffic=stall,$(GRADE_BAD_CYCLES),$(GRADE_SORTER)/bad_merge/compare.log) || true
+	$(call grade_bad_result,old_ready_rule,$(GRADE_SORTER)/bad_merge,merge_stage.sv)
 	echo "sorter part: $$(( $$(date +%s) - $$(cat $(GRADE)/sorter_start) )) s" | tee -a $(GRADE_SUMMARY)
 
 	echo "grade-compare: $$(( $$(date +%s) - $$(cat $(GRADE)/start) )) s in all" | tee -a $(GRADE_SUMMARY)
 	if [ -s $(GRADE_FAILURES) ]; then echo "grade-compare: FAIL, $$(wc -l < $(GRADE_FAILURES)) failures" | tee -a $(GRADE_SUMMARY); exit 1; fi
-	echo "grade-compare: PASS, every run passed and both bad inputs failed the compare" | tee -a $(GRADE_SUMMARY)
+	echo "grade-compare: PASS, every run passed and every bad input failed the compare" | tee -a $(GRADE_SUMMARY)
