@@ -35,7 +35,7 @@ expr {srand(20260101)}
 set netlist [eco::netlist_from_block]
 set margin_pins [compare_pins $netlist [compare_operands $netlist] $compare_margin_levels]
 set_compare_margin $margin_pins $compare_margin
-repair_timing -setup
+repair_timing -setup {*}$repair_options
 clear_compare_margin $margin_pins
 
 # SPARE ISLANDS

@@ -89,9 +89,8 @@ set spare_tie TIELOx1_ASAP7_75t_L
 set compare_margin 80
 set compare_margin_levels {0 1 2 3 4 5}
 # The ECO stage finds each compare by its gates, between the operands' price bits and the child
-# choice. Logic that repair rebuilds across a price-bit selection and its comparator hides the compare
-# (seen at bid level 3 after the clock tree's repair), so repair after the clock tree and at global
-# route sizes and buffers only and keeps the logic as placement left it.
+# choice. Logic that repair rebuilds across a price-bit selection and its comparator hides the compare,
+# so repair at every stage sizes and buffers only and keeps the logic as synthesis built it.
 set repair_options {-skip_pin_swap}
 
 # ABSTRACT

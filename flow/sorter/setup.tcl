@@ -46,11 +46,14 @@ set port_buffer BUFx3_ASAP7_75t_R
 # Flat timing takes the port budgets' reference from a register inside an engine, whose clock shares
 # only the root with the update lane registers, so the outputs get about 60 ps less credit for the
 # common clock path there than at the top alone (-14.8 ps flat against +45.1 ps at the top, release
-# 1.2's layouts at 800 ps). Repair holds the update outputs 60 ps tighter to cover it. The inputs
-# keep 5 ps of extra hold, since the sign-off of release 1.2 left their hold 52 ps over at FF and the
-# 25 ps of earlier releases cost their setup paths about 50 ps.
+# 1.2's layouts at 800 ps). Repair holds the update outputs 60 ps tighter to cover it. The event
+# inputs keep 5 ps of extra hold, since the sign-off of release 1.2 left their hold 52 ps over at FF
+# and the 25 ps of earlier releases cost their setup paths about 50 ps. The ready inputs take 5 ps off
+# the hold margin instead: their hold and setup paths are the same late select, and each hold buffer
+# that repair put there for the last few ps at FF cost about 40 ps at SS (run sorter-15b stopped at
+# global route, 71 to 78 ps short, with four such buffers on the worst path).
 set flow_output_budgets {{up0_valid up0_data[*] up1_valid up1_data[*]} 490}
-set flow_input_hold {{ev0_valid ev0_data[*] ev1_valid ev1_data[*]} -5 {up0_ready up1_ready} -5}
+set flow_input_hold {{ev0_valid ev0_data[*] ev1_valid ev1_data[*]} -5 {up0_ready up1_ready} 5}
 
 # GRID
 # Followpin rails, M5 and M6 straps in the top's own rows, M7 straps across the engines onto their M6
