@@ -75,8 +75,10 @@ taken in the engine.
 
 Releases 1.0 and 1.0.1 shipped a different base engine (200 spares in 8 islands) and an ECO engine
 that placed 221 new cells and resized 10, and release 1.1 an engine without memory clock gates
-(100.5 mW on the workload, against 41.9 mW in 1.2). The ports, pins, outline and cycle behaviour
-are the same in every release, but the layouts and timing views of one release are not
+(100.5 mW on the workload, against 41.9 mW in 1.2). The ports, pins and outline are the same in
+every release, and up to release 1.2 so is every cycle at the ports. In the 1.25 GHz grade an update
+that followed another of its row by one cycle no longer waits a cycle in the merge, so it can leave
+earlier than in 1.2, never later. The layouts and timing views of one release are not
 interchangeable with another's.
 
 Clocks
@@ -103,9 +105,9 @@ FF with 8 ps. The block contains its own clock trees. The chip delivers ``clk`` 
 with no further balancing; the port budgets below count from the mean clock arrival at the
 block's port registers. The top's tree clocks the top's registers at the mean of the engines'
 registers (the speed grade record, section Flat hold at the ready inputs), so the mean over the
-top's registers and the mean over every register, the engines' included, lie within 4 ps of each
-other (573.6 against 573.7 ps at SS, 326.6 against 330.0 ps at FF, flat timing on sign-off's
-extraction of sorter-14a), and the budgets hold against either.
+top's registers and the mean over the engines' registers lie within 9 ps of each other (562.4
+against 565.5 ps at SS, 316.0 against 325.0 ps at FF, in the clock stage's report of sorter-15e),
+and the budgets hold against either.
 
 Port budgets
 ------------

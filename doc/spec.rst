@@ -535,8 +535,10 @@ where those changes fall, of the kinds that they need:
 - Margin. A change puts a tie term, and at the flop levels a copied selection, ahead of each
   comparator's lowest price bits. While setup is repaired (after placement, after the clock tree and
   at global route), the paths through those comparator pins are held 80 ps under the clock at every
-  level, as a path delay of the flow's own; sign-off's constraints are unchanged. After placement,
-  repair sizes and buffers only and keeps the logic, so that a change finds each compare as placed.
+  level, as a path delay of the flow's own; sign-off's constraints are unchanged. Repair sizes and
+  buffers only and keeps the logic as synthesis built it, so that a change finds each compare. A
+  compare that was nonetheless built with a signal from outside its operands is taken by its lowest
+  stage alone: the gates that read both operands' lowest price bits and a higher bit of them.
 
 ``flow/engine/spare_plan.tcl`` holds the numbers, generated from the 1.0 ECO by
 ``scripts/spare_plan.py``. On the 1.1 base the plan places 1,550 spares in 18 islands, 203.2 um2 of

@@ -31,8 +31,9 @@ if {$stage eq "6_final"} {
 }
 
 # SETTINGS
-# Patterns simulated at once
+# Patterns simulated at once, and the rounds of them on which a net chosen by its value must hold
 set pattern_count 2048
+set rounds 16
 # The patch names masters of the fastest flavour, as the spares are; a spare of the same kind serves
 # whatever its drive strength.
 set new_cell_flavour SL
@@ -71,10 +72,12 @@ proc patch_compare {patch_name operands comparator first second kinds flavour} {
       error "eco: a comparator of $first against $second reads [dict size $words] nodes on side $side"
     }
     set word [lindex [dict keys $words] 0]
+    lassign [lsearch -inline -index 3 $comparator $side] - - reference - reference_polarity
     foreach polarity {0 1} {
       set value [expr {$polarity ? $word : ~$word & $eco::mask}]
       set candidates [lmap entry [dict get $operands $group implied] {
-        expr {$pair_signal([lindex $entry 0]) == $value ? $entry : ""}
+        expr {$pair_signal([lindex $entry 0]) == $value
+          && [holds_in_rounds pair [lindex $entry 0] $reference [expr {$reference_polarity != $polarity}]] ? $entry : ""}
       }]
       set implied($side,$polarity) [earliest [lsearch -all -inline -not $candidates ""] $polarity]
     }
@@ -107,7 +110,7 @@ proc patch_compare {patch_name operands comparator first second kinds flavour} {
       set or [expr {($kind eq "or") == ($polarity == 1)}]
       set complement [expr {~$tie_signal($net) & $eco::mask}]
       set others [lmap entry [dict get $operands $group 0] {
-        expr {$tie_signal([lindex $entry 0]) == $complement ? $entry : ""}
+        expr {$tie_signal([lindex $entry 0]) == $complement && [holds_in_rounds tie [lindex $entry 0] $net 1] ? $entry : ""}
       }]
       # The complement that arrives first, as for the flags. One that arrives later than the bit by
       # more than an inverter (a branch of the repair's buffer tree: bid level 3, run engine-eco-12f)
@@ -183,7 +186,7 @@ proc lowest_bit {comparator polarity place} {
     set complement [expr {~$tie_signal($net) & $eco::mask}]
     set best ""
     foreach candidate [array names tie_signal] {
-      if {$tie_signal($candidate) == $complement} {
+      if {$tie_signal($candidate) == $complement && [holds_in_rounds tie $candidate $net 1]} {
         set time [arrival $candidate]
         if {$best eq "" || $time < $best_time} {
           set best $candidate
@@ -399,25 +402,68 @@ note "copied cones: [llength $cone] gates of the ECO synthesis have no counterpa
 # OPERAND NETS
 # With every node of a group equal, a net that carries one group's bit is found by its value.
 # operands: group -> bit -> {net polarity} ...
+# A net that equals another on one round of patterns can still differ from it in rare states, so
+# every net that is chosen by its value must keep that value on each of several rounds.
+proc common_operands {first second} {
+  set result {}
+  dict for {group bits} $first {
+    dict for {bit entries} $bits {
+      if {![dict exists $second $group $bit]} continue
+      set kept [lmap entry $entries { expr {$entry in [dict get $second $group $bit] ? $entry : [continue]} }]
+      if {[llength $kept]} {
+        dict set result $group $bit $kept
+      }
+    }
+  }
+  return $result
+}
 set operands [compare_operands $db]
+for {set round 1} {$round < $rounds} {incr round} {
+  set operands [common_operands $operands [compare_operands $db]]
+}
 
 # PAIR PATTERNS
 # Each node's lowest price bit and implied flag take one random value, the same for both.
-functional pairs
-dict for {key source} [dict get $db sources] {
-  if {[string match R:* $key]} {
-    set key [string range $key 0 [string last / $key]-1]
+proc pair_patterns {netlist values_name} {
+  upvar $values_name values
+  functional values
+  dict for {key source} [dict get $netlist sources] {
+    if {[string match R:* $key]} {
+      set key [string range $key 0 [string last / $key]-1]
+    }
+    set found [node_bit $key]
+    if {$found eq "" || [lindex $found 2] ni {0 implied}} continue
+    set field [lindex $found 1]
+    if {![info exists pair_word($field)]} {
+      set pair_word($field) [eco::random_word]
+    }
+    set values($key) $pair_word($field)
   }
-  set found [node_bit $key]
-  if {$found eq "" || [lindex $found 2] ni {0 implied}} continue
-  set field [lindex $found 1]
-  if {![info exists pair_word($field)]} {
-    set pair_word($field) [eco::random_word]
-  }
-  set pairs($key) $pair_word($field)
 }
+pair_patterns $db pairs
 eco::simulate $db pairs pair_signal
 eco::simulate $db ties tie_signal
+for {set round 1} {$round < $rounds} {incr round} {
+  array unset round_values
+  pair_patterns $db round_values
+  eco::simulate $db round_values pair_$round
+  array unset round_values
+  tie_patterns $db round_values
+  eco::simulate $db round_values tie_$round
+}
+
+# Whether a net keeps its relation to a reference net on the further rounds of pair or tie patterns:
+# the same value, or with invert its complement
+proc holds_in_rounds {kind net reference invert} {
+  for {set round 1} {$round < $::rounds} {incr round} {
+    upvar #0 ${kind}_$round signal
+    set expected [expr {$invert ? ~$signal($reference) & $eco::mask : $signal($reference)}]
+    if {$signal($net) != $expected} {
+      return 0
+    }
+  }
+  return 1
+}
 
 # FLAG SOURCES
 # Each node's lowest price bit source and its implied flag's source, 7 bits lower in node_t
@@ -445,6 +491,43 @@ set cloned 0
 # A flag that comes after its price bit is copied from the price bit's selection, of spares.
 set late_flag_margin 0.0
 
+# Where repair has rebuilt a compare with a signal from outside its operands, no set of gates is
+# closed over the two operands. Its lowest stage is then each gate that reads both operands' lowest
+# price bits and at least one higher bit of them, and its pins on the lowest bits form one
+# comparator. A gate that reads both lowest bits and no higher one selects data and is left alone.
+proc lowest_stages {netlist operands first second} {
+  set leaves {}
+  foreach group [list $first $second] side {a b} {
+    for {set bit 0} {$bit < 15} {incr bit} {
+      foreach entry [dict get $operands $group $bit] {
+        lassign $entry net polarity
+        dict set leaves $net [list $side $bit $polarity]
+      }
+    }
+  }
+  set comparators {}
+  foreach gate [dict get $netlist gates] {
+    lassign $gate name master procedure inputs output
+    set lowest {}
+    set higher 0
+    set pins {}
+    foreach net $inputs pin [dict get [eco::cell_function $master] inputs] {
+      if {![dict exists $leaves $net]} continue
+      lassign [dict get $leaves $net] side bit polarity
+      if {$bit == 0} {
+        dict set lowest $side 1
+        lappend pins [list $name $pin $net $side $polarity]
+      } else {
+        set higher 1
+      }
+    }
+    if {[dict size $lowest] == 2 && $higher} {
+      lappend comparators $pins
+    }
+  }
+  return $comparators
+}
+
 # PATCH
 # Each compare's gates are those whose inputs come from its two operands' price bits alone. The
 # compare becomes {price, outright} against {price, outright}: its gates read the lowest price bits
@@ -464,6 +547,12 @@ foreach side {bid ask} {
       lassign $compare first second
       set region [compare_region $db $readers $operands $first $second]
       set comparators [dict get $region comparators]
+      if {![llength $comparators]} {
+        set comparators [lowest_stages $db $operands $first $second]
+        if {[llength $comparators]} {
+          note "compare $first against $second: its gates read logic from outside, so the gates that read both lowest price bits and a higher one stand for it"
+        }
+      }
       if {![llength $comparators]} {
         error "eco: no compare gates found for $first against $second"
       }
@@ -492,35 +581,40 @@ foreach side {bid ask} {
 note "patch: [llength [dict get $patch cells]] cells ($cloned of them copies of selections), [llength [dict get $patch rewires]] pins moved"
 
 # VERIFICATION
-# The patched database against the ECO synthesis, on fresh tie patterns
+# The patched database against the ECO synthesis, on fresh tie patterns, round by round
 set patched [eco::patch_netlist $db $patch]
-array unset ties
-tie_patterns $db ties
-eco::simulate $patched ties patched_signal
-eco::simulate $new ties new_signal
-set left [dict remove [eco::differing_ends $new new_signal $patched patched_signal] {*}[dict keys $unreached]]
-# Fresh patterns reach more of the entry's unreachable states; such an end counts as left as it was
-# when the patch gives it the database's value.
-eco::simulate $db ties db_signal
-dict for {key patterns} $left {
-  if {[regexp {u_entry\.} $key]} {
+for {set round 0} {$round < $rounds} {incr round} {
+  array unset ties
+  array unset patched_signal
+  array unset new_signal
+  array unset db_signal
+  tie_patterns $db ties
+  eco::simulate $patched ties patched_signal
+  eco::simulate $new ties new_signal
+  set left [dict remove [eco::differing_ends $new new_signal $patched patched_signal] {*}[dict keys $unreached]]
+  # Fresh patterns reach more of the entry's unreachable states; such an end counts as left as it
+  # was when the patch gives it the database's value.
+  eco::simulate $db ties db_signal
+  dict for {key patterns} $left {
+    if {[regexp {u_entry\.} $key]} {
+      set net [dict get $db ends $key]
+      if {$patched_signal($net) == $db_signal($net)} {
+        dict unset left $key
+        dict set unreached $key 1
+      }
+    }
+  }
+  if {[dict size $left]} {
+    error "eco: the patched database still differs from the ECO synthesis at [dict size $left] ends in round $round: [lrange [dict keys $left] 0 5]"
+  }
+  foreach key [dict keys $unreached] {
     set net [dict get $db ends $key]
-    if {$patched_signal($net) == $db_signal($net)} {
-      dict unset left $key
-      dict set unreached $key 1
+    if {$patched_signal($net) != $db_signal($net)} {
+      error "eco: the patch changes $key, which the compares do not reach"
     }
   }
 }
-if {[dict size $left]} {
-  error "eco: the patched database still differs from the ECO synthesis at [dict size $left] ends: [lrange [dict keys $left] 0 5]"
-}
-foreach key [dict keys $unreached] {
-  set net [dict get $db ends $key]
-  if {$patched_signal($net) != $db_signal($net)} {
-    error "eco: the patch changes $key, which the compares do not reach"
-  }
-}
-note "verification: the patched database equals the ECO synthesis at every end on $pattern_count fresh tie patterns"
+note "verification: the patched database equals the ECO synthesis at every end on $rounds rounds of $pattern_count fresh tie patterns"
 
 # SPARE ISLANDS
 # Each level's comparators against the nearest island, and what the islands hold
