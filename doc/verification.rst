@@ -242,6 +242,13 @@ than planned because a lane was not ready.
      - Engine 0 streams an update in every cycle while engine 1 sends one every 16 cycles; the
        longest wait of an engine 1 update beyond the 13-cycle latency must be 8 cycles or less.
      - DR-10
+   * - ``dr11_back_to_back_latency.txt``
+     - Each lane carries one event a cycle to the six pipelines of one row (the lanes swap rows half
+       way), each pipeline's events two or four and more cycles apart, every event a new best or the
+       removal of the root, no two updates of a row due in one cycle: every update must take 13
+       cycles (``maxwait 0`` for every engine). Written by its generator,
+       ``tests/cases/dr11_back_to_back_latency.py``.
+     - Interface, Throughput and latency
    * - ``ordering.txt``
      - Lane 0's head waiting for a credit while lane 0 accepts an add and lane 1 one cycle later
        the delete of the same slot; add, add and delete of a node that sinks through a book of 40
@@ -601,7 +608,8 @@ floor compare against a level 4 report (now in ``sorter_pkg``'s subtraction), fo
 table above gives. None of the three was proved for this draw.
 
 An extra bench does not count at ``--release``. There the engine's draw is the sorter bench's alone,
-25 of 30 (83.3%, at least 85%), so the grade misses that release bar.
+24 of 30 on the repaired RTL (80.0%, at least 85%, run so-mut-e), so the grade misses that release
+bar.
 
 ECO engine draw
 ~~~~~~~~~~~~~~~
@@ -807,6 +815,38 @@ What this does not cover:
   in a cycle whose gate is on, not that the gate meets its setup at its clock pin, which is a matter
   for the layout's timing.
 - No formal equivalence between the two RTL versions was run.
+
+RTL repairs (800 ps grade)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the grade's three RTL repairs has a test that fails on the RTL before it (12c2118) and
+passes after it; the run record of the repairs gives the figures.
+
+- ``dr11_back_to_back_latency`` in the bench's cases: closely spaced uncontended traffic, every update
+  in 13 cycles. It does not check that each event makes exactly one update, and a late event only
+  prints a note; the case had none.
+- ``make check-test-mode`` (``tests/repairs/test_mode_tb.sv``): the sorter with its assertions on
+  enters test mode with events in flight, ten times in shift with both clocks at 10 ns and ten
+  times with ``test_mode`` alone at the functional clocks, leaves it with ``rst_n`` and
+  ``ring_rst_n``, and checks the traffic after it against the reference model. The RTL has no scan
+  path, so shift clocks the design's own state with every gate on.
+- ``make check-ring-reset`` (``tests/repairs/ring_reset_tb.sv``): one engine as node 7; ``rst_n``
+  falls every 100 ps from the ring edge that starts a read to four ring cycles later, at five
+  lengths. ``response_data`` must hold from the ring side's first synchronizer stage seeing the
+  acknowledge until the capture, every done answer must carry a value that its counter held, and the
+  node must answer again after the reset. It runs one phase relation of the clocks, with no ring
+  reset in the sweep, and judges the window, not a metastable capture.
+
+Each target also runs the RTL before its repair from the history as its bad input, which must fail
+for the expected reason. ``make grade-compare`` compares the repaired RTL with release 1.2 as
+before, except that the earlier side takes the repaired ring files and, in place of 1.2's merge
+stage, ``tests/loop/merge_reference.sv``, a queue model of the four-entry stage; its third bad input
+is the stage with the two-entry ready rule.
+
+The sorter's draw on the repaired RTL (so-mut-s, and the candidate run) leaves five survivors:
+survivor 4 inverts a merge stage's turn with three entries held and both inputs waiting, which only
+swaps two updates of different books, whose order is free; survivors 26 and 29 (the entry's issued
+deletes) and control survivors 90 and 98 are not analysed.
 
 Open points
 -----------

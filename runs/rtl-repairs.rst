@@ -96,7 +96,8 @@ Layout
      - routed +4.5 setup, +7.3 hold
    * - engine-15b
      - repair at placement sizes and buffers only, as at the later stages
-     - routed +3.9 setup, +7.9 hold; the ECO stage wires its patch from 229 spares, +3.3 setup
+     - routed +3.9 setup, +7.9 hold; the ECO stage wires its patch from 229 spares, +3.3 setup,
+       but sign-off's equivalence of the ECO engine fails (203 registers)
    * - sorter-15b
      - the top on engine-15b's views
      - stopped at global route, -78.3: four hold buffers on the up1_ready select
@@ -106,17 +107,41 @@ Layout
    * - sorter-15e
      - no fence; the ready inputs take 5 ps of hold credit in the flow
      - routed +19.5 setup, +11.0 hold
+   * - engine-eco-15c
+     - the ECO stage takes nets by their value only if they keep it on 16 rounds of patterns
+     - 235 spares, +3.4 setup; sign-off's equivalence passes
+   * - engine-15a-eco (trial checkout)
+     - engine-15a with the ECO stage of engine-eco-15c and its lowest-stage fallback
+     - 255 spares, +20.1 setup; sign-off's equivalence passes
+   * - sorter-15f, sorter-15g
+     - the top on engine-15a's views with the ready credit; then the lane registers fenced at the
+       channel's east end
+     - routed -17.1 (six buffers on the up0_data port wire); -91.6 at global route (six hold
+       buffers on the up0_ready select)
 
 In engine-15a placement's setup repair rebuilt 813 cones of logic. One of them merged a signal from
 outside into the bit-1 stage of the token-against-right compare of ask level 3, and the ECO stage
 finds a compare only by gates whose inputs come from its two operands. Repair now keeps the logic
-that synthesis built at every stage.
+that synthesis built at every stage. The ECO stage also takes such a compare by its lowest stage
+(the gates that read both operands' lowest price bits and a higher bit), which patched engine-15a
+correctly in a trial checkout, but the flow does not need it.
+
+On engine-15b the ECO stage's patch passed its own simulation on 2,048 tie patterns and failed
+sign-off's equivalence. Sixty further rounds of patterns found differences in about one round of
+five, at the memory levels' write pairs and slots and in the entry's reports: some nets that the
+stage took for an operand bit, a flag or a complement by their value on one round differed from it
+in rare states. Each such choice must now hold on 16 rounds, and the verification runs 16 rounds.
 
 In sorter-15b the worst path ran from ``up1_ready`` through the select of the east lane buffer.
 Repair had won the last few ps of the flow's hold margin at FF (10 ps, and 5 ps more on the inputs)
 with hold buffers on that select, each about 40 ps at SS, and setup repair could not recover them.
 The ready inputs now take 5 ps of credit in the flow, which still leaves them the sign-off hold
-bar plus 5 ps.
+bar plus 5 ps. The lane registers lie at the far east end of a long clock branch, whose wire delay
+does not scale with the corner, so they are clocked early against the mean at SS and late at FF,
+and their ports' paths are squeezed from both sides. Which layouts meet both depends on where
+placement and the tree put them: sorter-15a and sorter-15e met them, sorter-15b, sorter-15f and
+sorter-15g did not. We kept engine-15b and sorter-15e, and list the ready and update ports' paths
+as the top's weakest point.
 
 Sign-off timing on these layouts (``signoff run --only timing``, each in its own folder):
 
@@ -141,3 +166,74 @@ control (90% and 90%, survivors 6, 10 and 24, as before; 80.0% with the sorter b
 sorter 27 of 30 and 18 of 20. The sorter's new survivor 4 inverts the turn of a merge stage with
 three entries held and both inputs waiting, which only swaps the order of two updates of different
 books, and that order is free.
+
+Candidate run
+-------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of b5d035f, beside the lock, with an
+empty build folder, exited 0 after 6,647 s. Its runs renewed ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level (run)
+     - Verdict
+     - Setup / hold (ps)
+     - Power (mW)
+     - IR drop
+     - Mutants (all / control)
+   * - engine (engine-c15)
+     - SIGNOFF PASS, 28 passed
+     - +13.1 / +7.0
+     - 42.4
+     - 0.71%
+     - 90% / 90%
+   * - engine_eco (engine-eco-c15)
+     - SIGNOFF PASS, 29 passed
+     - +12.8 / +7.1
+     - 42.4
+     - 0.71%
+     - 86.7% / 90%
+   * - sorter (sorter-c15)
+     - SIGNOFF PASS, 29 passed
+     - +26.4 / +10.9
+     - 260.0
+     - 0.77%
+     - 90% / 90%
+   * - sorter_eco (sorter-eco-c15)
+     - SIGNOFF PASS, 30 passed
+     - +26.4 / +10.9
+     - 260.1
+     - 0.77%
+     - 90% / 80%
+
+The project's checks passed on both revisions: scan (65 chains, the longest 1,248 flops),
+four-state, flat timing (base setup +12.3 ps, ECO +12.0 ps, hold +24.6, +15.7 and +7.0 ps at SS, TT
+and FF), targets, gate-compare, grade-compare (467 s), check-test-mode, check-ring-reset, the ECO
+cells (0 changed at both levels, 235 spares taken) and every bad input. ``.ci/run`` on a clean clone
+of b5d035f with an empty HOME exited 0 in 1,525 s beside the end of the run.
+
+Excerpts of the run's log::
+
+    SIGNOFF PASS engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS engine_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS sorter: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS sorter_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+    grade-compare: PASS, every run passed and every bad input failed the compare
+    check-bad-cases: each check failed on its bad input
+
+Loop paths on the candidate's layouts (``make loop-paths``): the base engine keeps at least +63.9 ps
+from read data and on the memory levels' compares and +163.5 ps on the flop levels' compares; the
+ECO engine +46.9 ps, +50.6 ps and +114.6 ps. The engine's worst path is the entry's lookup tracking
+into its issued register (+13.1 ps).
+
+What stays open
+---------------
+
+- A release run would still miss the engine's mutant bar: the sorter bench alone catches 24 of 30
+  of the engine's mutants (80.0%, at least 85%), and an extra bench does not count at a release.
+- The sorter's new survivors 26 and 29 and control survivors 90 and 98 are not analysed; survivor 4
+  is argued above.
+- The ready and update ports' paths depend on where placement and the tree put the east lane
+  registers (sorter-15b, -15f and -15g missed).
+

@@ -133,3 +133,14 @@ sorter-13k,a4a878e+,sorter,global route (stopped),-123.5,-9393.5,4.5,,,109703.6,
 sorter-14a,6c321a9,sorter,sign-off timing,27.2,,11.6,,,109713.9,,85.1,speed-grade.rst
 check-flat-14a,6c321a9,flat,flat check SS TT FF,20.5,0.0,8.8,,,,,,speed-grade.rst
 check-flat-14a-eco,6c321a9,flat,flat check SS TT FF (ECO engine),14.5,0.0,8.8,,,,,,speed-grade.rst
+engine-15a,a32beb2,engine,route (ECO stage stopped),22.5,0.0,9.0,,,13032.5,56037,74.7,rtl-repairs.rst
+sorter-15a,a32beb2,sorter,route,4.5,0.0,7.3,,,110162.3,21336,85.5,rtl-repairs.rst
+engine-15b,b5d035f,engine,sign-off timing,13.1,,7.0,,,13016.9,56032,74.6,rtl-repairs.rst
+sorter-15b,b5d035f+,sorter,global route (stopped),-78.3,-3425.1,10.3,,,110144.8,21318,85.5,rtl-repairs.rst
+sorter-15c,b5d035f+,sorter,global route (overflow),-82.5,-4019.6,10.9,627 nets,,110208.3,21750,85.5,rtl-repairs.rst
+sorter-15e,b5d035f,sorter,sign-off timing,26.4,,10.9,,,110141.7,21254,85.4,rtl-repairs.rst
+sorter-15f,b5d035f+,sorter,route,-17.1,-268.0,9.3,,,110181.9,21715,85.5,rtl-repairs.rst
+sorter-15g,b5d035f+,sorter,global route (stopped),-91.6,-4943.7,10.9,,,110188.0,21785,85.5,rtl-repairs.rst
+engine-eco-15c,b5d035f,engine_eco,sign-off timing,12.8,,7.1,,,,,,rtl-repairs.rst
+check-flat-15e,b5d035f,flat,flat check SS TT FF,12.3,0.0,7.0,,,,,,rtl-repairs.rst
+check-flat-15e-eco,b5d035f,flat,flat check SS TT FF (ECO engine),12.0,0.0,7.0,,,,,,rtl-repairs.rst
