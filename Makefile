@@ -184,8 +184,8 @@ build/sorter/3_place.odb: build/sorter/stamps/3_place
 # register mean plus CTS_VIEW_OFFSET ps (flow/lib/cts_view.py), so that the tree clocks the top's
 # registers with the mean of the engines' registers, where flat timing takes the port budgets from.
 # The offset is where the tree builder lands the top's registers at that mean: with +18 ps they came
-# 8.5 ps after it at SS and 0.0 ps at FF (run sorter-14a, 4_clock.balance.txt), where the engine's
-# own views put them 38 and 23 ps after it.
+# 3.1 ps before it at SS and 8.9 ps before it at FF (run sorter-c15, 4_clock.balance.txt), where the
+# engine's own views put them 38 and 23 ps after it (sorter-13g).
 CTS_VIEW_OFFSET := 18
 build/sorter/cts/engine_%.lib: build/engine/abstract/engine_%.lib build/engine/abstract/engine_%.arrival flow/lib/cts_view.py
 	mkdir -p build/sorter/cts
