@@ -14,8 +14,8 @@ Faults and repairs
      - Cause
      - Repair
      - Test (fails on 12c2118)
-   * - An update that follows another of its row by one cycle waits a cycle in the merge: 14 to 16
-       cycles in place of 13, on uncontended traffic
+   * - An update that follows another of its row by one cycle waits a cycle in the merge, and the
+       waits add up: up to 19 cycles in place of 13, on uncontended traffic
      - With one entry held after an edge, a merge stage made only one input ready. After a push
        from the chain the engine's update found its input not ready, although the held entry left
        at that same edge.
@@ -70,6 +70,13 @@ which ``response_data`` changes. It drives one engine alone at one phase relatio
 with no ring reset during the sweep. ``check-test-mode`` cannot shift scan data, which the layout
 adds, so it clocks the design's own state with every gate on. The bench notes events accepted
 after their planned edge but does not fail on them; the case had none.
+
+Release 1.2 has the same two-entry merge. Its RTL (commit 1167e36, whose bench and book model are
+the same files as this checkout's) was built as ``make bench-long`` builds the bench and run by hand
+with ``+test=cases`` on a list that holds ``dr11_back_to_back_latency`` alone, for both revisions
+(the ECO revision from ``eco/outright_first.patch`` on a copy). Both gave BENCH FAIL with the same
+longest waits as 12c2118, 4, 6, 4, 4, 4 and 3 cycles for engines 0 to 5: updates take up to 19
+cycles, so release 1.2 misses the latency requirement under closely spaced uncontended traffic.
 
 ``make grade-compare`` now gives the earlier side the repair's ring files and a behavioural model of
 the four-entry merge stage (``tests/loop/merge_reference.sv``), so it still compares the 800 ps
